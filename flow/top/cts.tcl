@@ -239,7 +239,7 @@ report_clock_latency -include_internal_latency > $top_dir/reports/8_cts_tree_lat
 write_db $top_dir/8_cts_tree.odb
 
 # ---- Repair -------------------------------------------------------------------
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # About 2,000 scan-shift and 1,300 functional endpoints miss hold after the
 # tree, more than the default buffer allowance (RSZ-0060 at 9,556).
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40

@@ -20,7 +20,7 @@ global_route -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $top_dir/reports/9_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement -max_displacement {1000 250}
 global_route -start_incremental

@@ -24,12 +24,37 @@ place_pin -pin_name rst_n -layer M5 -location [list [expr {$middle + 2.0}] 0] -f
 # ----------------------------------------------------------------------------
 # Fabric transmit and slice chains, north over each slice
 # ----------------------------------------------------------------------------
-for {set k 0} {$k < 4} {incr k} {
-  set left  [expr {$margin + $k * $slice_pitch + 2.0}]
-  set right [expr {$margin + $k * $slice_pitch + $slice_width - 2.0}]
-  set_io_pin_constraint -region top:$left-$right \
-    -pin_names [get_ports [list ftx${k}_* scan_in_slice${k}* scan_out_slice${k}*]]
+# Each port stands exactly over the slice pin that it serves, directly or
+# through its clamp, so that the clamp strip carries no sideways wiring. With
+# the ports spread evenly instead, the strip overflowed at global routing.
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+proc slice_pin {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { return $iterm }
+  }
+  foreach iterm [$net getITerms] {
+    foreach other [[$iterm getInst] getITerms] {
+      if {$other eq $iterm || [$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} { continue }
+      foreach far [[$other getNet] getITerms] {
+        if {[[[$far getInst] getMaster] isBlock]} { return $far }
+      }
+    }
+  }
+  return ""
 }
+
+set north_ports 0
+foreach port [get_ports {ftx* scan_in_slice* scan_out_slice*}] {
+  set name  [get_property $port name]
+  set bterm [$block findBTerm $name]
+  set iterm [slice_pin [$bterm getNet]]
+  if {$iterm eq ""} { error "no slice pin found for port $name" }
+  set x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
+  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+  incr north_ports
+}
+puts "north ports over their slice pins: $north_ports"
 
 # ----------------------------------------------------------------------------
 # South edge

@@ -31,6 +31,78 @@ foreach group [$block getGroups] {
 # and it inflated cells for 15 rounds without gain.
 global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
 
+# ----------------------------------------------------------------------------
+# Bus lanes
+# ----------------------------------------------------------------------------
+# A net that feeds two or more slices gets a buffer under each slice pin, so
+# that the run between the slices is routed between buffers in the strip. The
+# buffers of successive nets step down through the upper strip, one row a net
+# over 48 rows, so that the runs start spread over 13 um of height. They are
+# added after global placement, which diverged with them held in place. With the
+# slice pins as the ends, every run sat at the slices' edge, where the top has
+# no horizontal layer, and global routing overflowed there.
+set site_width  0.054
+set row_height  0.27
+set lane_rows   48
+set lane_top    [expr {floor($south_top / $row_height - 2) * $row_height}]
+set lane_buffer BUFx4f_ASAP7_75t_R
+set shared {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} { continue }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] eq "mcr_slice" && [$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] >= 2} { lappend shared [list [$net getName] $loads] }
+}
+set lane_buffers {}
+set index 0
+foreach entry [lsort -index 0 -dictionary $shared] {
+  set y [expr {$lane_top - ($index % $lane_rows) * $row_height}]
+  foreach iterm [lindex $entry 1] {
+    set x [ord::dbu_to_microns [lindex [$iterm getAvgXY] 1]]
+    set x [expr {round($x / $site_width) * $site_width}]
+    set name lane_buffer_[llength $lane_buffers]
+    insert_buffer -buffer_cell $lane_buffer \
+      -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_out
+    # insert_buffer appends a number to the name, so the buffer is found as
+    # the new driver of the slice pin.
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} { lappend lane_buffers [list [$driver getInst] $y] }
+    }
+  }
+  incr index
+}
+
+# The repair buffers, inverter and register ahead of each lane follow it
+# down, since the placer had pulled them to the slices' edge with the pins.
+set followers [dict create]
+foreach entry $lane_buffers {
+  lassign $entry inst y
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver getGroup] ne "NULL"} { break }
+    if {[$driver getPlacementStatus] ne "PLACED" || [dict exists $followers [$driver getName]]} { break }
+    $driver setLocation [lindex [$driver getLocation] 0] [ord::microns_to_dbu $y]
+    dict set followers [$driver getName] 1
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+    }
+    if {[string match *DF* [[$driver getMaster] getName]] || [llength $inputs] != 1} { break }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+puts "bus lanes: [llength $shared] nets, [llength $lane_buffers] buffers, [dict size $followers] cells moved down"
+
 # Chains by location, once the flops have places
 source flow/top/scan_stitch.tcl
 
@@ -88,7 +160,7 @@ detailed_placement -max_displacement {1000 250}
 # the clamp enables, so slew and setup are repaired on the legal placement.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -skip_buffer_removal
 detailed_placement -max_displacement {1000 250}
 check_placement -verbose
 
