@@ -7,10 +7,11 @@ read_db $top_dir/9_groute.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ---- Detailed route -------------------------------------------------------------
-# Iterations 0 to 2 only, as in the slice: the global routes keep overflow
-# over the slice band, which more iterations cannot remove.
+# Iterations 0 and 1 only, as in the slice: the global routes keep overflow
+# at the strip's top rows and between the table SRAMs, which more iterations
+# cannot remove in the time of a first pass.
 detailed_route \
-  -output_drc $top_dir/reports/10_route_drc.rpt -droute_end_iter 2 -verbose 1
+  -output_drc $top_dir/reports/10_route_drc.rpt -droute_end_iter 1 -verbose 1
 
 write_db $top_dir/10_route_unfilled.odb
 

@@ -14,9 +14,21 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-M7 0.2
-# The first pass kept overflow over the slice band after 18 of 50 rounds, at
-# about four minutes a round, so the routes are kept with it after ten.
-global_route -congestion_iterations 10 -allow_congestion \
+# The clock roots lose the tree builder's double-spacing rule. With overflow
+# left after the rounds, the router drops such a rule from one net at a time
+# and runs all its rounds again, which took over 20 minutes a net.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "clock nets without their non-default rule: $relaxed"
+
+# Overflow left after 15 rounds is kept for the detailed router, with a
+# report every five rounds.
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_iter_step 5 \
   -congestion_report_file $top_dir/reports/9_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design

@@ -37,7 +37,11 @@ if {$slice_timing} {
 }
 
 # Called by each stage after its database is read
+# The same cells are barred as in synthesis and in the later stages. Without
+# this, repair at placement used the HB delay cells as wire buffers, at up to
+# 224 ps a stage.
 proc load_constraints {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}]
   read_sdc $::env(TOP_SDC)
   read_sdc constraints/mcr_top_crossings.sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
