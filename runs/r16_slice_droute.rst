@@ -63,3 +63,26 @@ density in the channels than in the bands, or the write fan-out registered
 on both sides of each channel. Any of these changes the plan's outline and is
 judged again at global routing with a higher layer adjustment on M2 to M4,
 so that the global router sees the shortage.
+
+4. Violations by place
+======================
+
+A later count of the markers in the kept routes by position corrects the
+reading above. Of the 16,799 markers, 14,000 lie in the south band (y below
+9 um) and 1,130 in the north band, against fewer than 1,700 in all five lane
+channels together. Within the south band, 10,000 lie between x = 4 and
+x = 28 um, under lane 0. The nets named there are repair and hold buffer
+nets (10,514 mentions), synthesized nets (8,143) and ``bc_data`` (1,389),
+and the instances are the ingress registers ``u_ingress.remaining`` and
+``u_ingress.write_data``.
+
+The placement of R03 has an even density along the south band (48 to 72% in
+8 um bins), so the crowding comes later. Hold repair after the clock tree
+(R12) inserted 4,056 hold buffers, 786 of them in the south band between
+x = 0 and 50 um and 718 between x = 125 and 175 um. They repair the
+broadcast inputs, whose registers in ``u_ingress`` are clocked at up to
+489 ps behind a chain of nine delay buffers that the tree builder added to
+balance the gated subtrees, while the input's hold budget counts from the
+mean latency (383 ps). A shallower tree for the ingress registers, or their
+registers on the free tree, removes most of that repair, and with it the
+crowding at the south band.
