@@ -30,15 +30,13 @@ puts "clock nets without their non-default rule: $relaxed"
 # report every five rounds.
 global_route -congestion_iterations 15 -allow_congestion -congestion_report_iter_step 5 \
   -congestion_report_file $top_dir/reports/9_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-detailed_placement -max_displacement {1000 250}
-global_route -start_incremental
-global_route -end_incremental -allow_congestion -congestion_report_file $top_dir/reports/9_route_congestion_incr.rpt
+write_db $top_dir/9_groute.odb
 estimate_parasitics -global_routing
 
+# No repair here. After this routing, repair_design stalled for 25 minutes on
+# its first nets, each new repeater rerouting incrementally and recounting the
+# overflow of the whole grid. Timing was repaired after the clock trees, and
+# what the routed parasitics show is left to a post-route ECO.
 set out [open $top_dir/reports/9_groute.txt w]
 puts $out [format "worst setup slack (slow, global route)  %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 puts $out [format "total negative slack (slow)             %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
@@ -47,4 +45,3 @@ close $out
 puts [exec cat $top_dir/reports/9_groute.txt]
 report_checks -path_delay max -group_path_count 5 -format end -corner slow > $top_dir/reports/9_groute_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $top_dir/reports/9_groute_drv.txt
-write_db $top_dir/9_groute.odb
