@@ -34,10 +34,12 @@ R14 1189513 top   clock trial  -66.9    -605     \-   \-       \-     \-
 R15 e3e6178 top   global route \-       \-       \-   17,176   \-     \-
 R16 064fe00 slice detail route \-       \-       \-   \-       16,799 \-
 R17 064fe00 slice sign-off     -229.7   -13,830  -7.2 \-       16,561 5,027
+R18 9b74a2c top   global route -654.7   -159,571 -194 16,658   \-     \-
+R19 0a4e525 slice synthesis    \-       \-       \-   \-       \-     \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
-Overflow is that of global placement, except for R09 and R15, whose figures
-are the global router's (R15 counts tiles over capacity). R14 is after setup
+Overflow is that of global placement, except for R09, R15 and R18, whose
+figures are the global router's (R15 counts tiles over capacity). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
 was stopped in its second iteration, and R16 keeps its routes after two
 iterations. The top's area is that of its own cells in the south and clamp
@@ -63,3 +65,5 @@ strips.
 * R15, top global routing, stopped: ``r15_top_groute.rst``
 * R16, slice detailed routing and GDS: ``r16_slice_droute.rst``
 * R17, first whole sign-off run of the slice: ``r17_slice_signoff.rst``
+* R18, top ports over the slice pins and bus lanes, global routing: ``r18_top_bus_lanes.rst``
+* R19, queue register names and the rtl check: ``r19_slice_register_names.rst``
