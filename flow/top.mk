@@ -148,8 +148,13 @@ $(T)/9_groute.odb: $(TOP_STAMPS)/9_groute.sha256
 # Detailed routing takes the full thread count.
 $(TOP_STAMPS)/10_route.sha256: $(T)/9_groute.odb FORCE
 	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/droute.tcl)
-$(T)/10_route.odb: $(TOP_STAMPS)/10_route.sha256
+$(T)/10_route_unfilled.odb: $(TOP_STAMPS)/10_route.sha256
 	$(call run_logged,$(T)/logs/10_route.log,$(TOP_RUNTIMES),$(OPENROAD) $(TOP_SCRIPTS)/droute.tcl)
+
+$(TOP_STAMPS)/10_fill.sha256: $(T)/10_route_unfilled.odb FORCE
+	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/fill.tcl)
+$(T)/10_route.odb: $(TOP_STAMPS)/10_fill.sha256
+	$(call run_logged,$(T)/logs/10_fill.log,$(TOP_RUNTIMES),$(OPENROAD_TOP) $(TOP_SCRIPTS)/fill.tcl)
 
 # ---- Hand-off database, DEF, netlist and GDS -------------------------------------------
 $(TOP_STAMPS)/final.sha256: $(T)/10_route.odb FORCE
