@@ -42,7 +42,7 @@ $(SLICE_DIR)/scratch.sdc:
 # The SDC must exist for ORFS but does not steer the mapping (ABC's clock period is
 # set in config.mk), so its content is not hashed here: it is in every later stage's.
 $(SLICE_STAMPS)/1_synth.sha256: $(SLICE_SDC) FORCE
-	$(call content_stamp,$@,$(SLICE_RTL) flow/slice/config.mk $(SLICE_SCRIPTS)/synth_report.tcl,$(SLICE_DONT_USE))
+	$(call content_stamp,$@,$(SLICE_RTL) flow/slice/config.mk $(SLICE_SCRIPTS)/synth_memories.tcl $(SLICE_SCRIPTS)/synth_report.tcl,$(SLICE_DONT_USE))
 
 $(SLICE_DIR)/1_synth.odb: $(SLICE_STAMPS)/1_synth.sha256
 	$(ORFS_SLICE) clean_synth

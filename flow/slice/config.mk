@@ -21,6 +21,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ASAP7_USE_VT   = LVT RVT SLVT
 
+# Queue arrays kept as per-card flops
+export SYNTH_CANONICALIZE_TCL = $(dir $(DESIGN_CONFIG))synth_memories.tcl
+
 # Macros: 8 x fakeram_256x128 (cell buffer) and 1 x fakeram7_256x32 (residue header).
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
