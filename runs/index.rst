@@ -35,7 +35,7 @@ R15 e3e6178 top   global route \-       \-       \-   17,176   \-     \-
 R16 064fe00 slice detail route \-       \-       \-   \-       16,799 \-
 R17 064fe00 slice sign-off     -229.7   -13,830  -7.2 \-       16,561 5,027
 R18 9b74a2c top   global route -654.7   -159,571 -194 16,658   \-     \-
-R19 0a4e525 slice synthesis    \-       \-       \-   \-       \-     \-
+R19 1cfa511 slice synthesis    \-       \-       \-   \-       \-     \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
 Overflow is that of global placement, except for R09, R15 and R18, whose
