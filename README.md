@@ -4,7 +4,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 ![Routed slice: the nine SRAMs in a row with the lane channels between them, the bands north and south](runs/img/r16_slice_routed.png)
 
-**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice is routed in detail with its violations kept (R16) and streamed to GDS, and has had a whole sign-off run (R17). The top has clock trees with a trunk to the four slices (R13), but its global routing overflows at the slices' pin edges and was stopped (R15), so the top has no routed database, no GDS and no whole sign-off run yet. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice is routed in detail with its violations kept (R16) and streamed to GDS, and has had a whole sign-off run (R17). At the top, ports placed over their slice pins and bus lanes for the nets shared by slices took the global route's overflow from 374,548 to 16,658 (R18), and the top is routed in detail with its violations kept (R20). Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -30,11 +30,11 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | R08, c3e2e79 |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
 
-What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the top's routing, whose global routes overflow where the strips meet the slices' pin edges (R15), the slice's detailed routing, which keeps 16,561 router violations in its lane channels and so fails DRC and LVS (R16, R17), the clock insertion and skew, which the depth of the trees below the clock gates sets (R12, R13, R14), and the clock-gating check on `frx_valid` at the top.
+What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the routing of both levels, whose detailed routes keep their violations (the slice 16,561 in its south band, where hold repair of the broadcast inputs crowds the ingress registers, R16; the top 12,561, most of them around the ingress at the centre of the south strip, R20) and so fail DRC and LVS, the clock insertion and skew, which the depth of the trees below the clock gates sets (R12, R13, R14), and timing at the top, which was not repaired after global routing (R18).
 
 ## RTL freeze
 
-The RTL is frozen at commit aa68c13, the last commit that changed `rtl/`. No RTL change was made in the first full pass. The one that its results call for, a register on `frx_valid` ahead of the receive clock gate to close the clock-gating miss (R13, R14), adds a cycle of receive latency and is open, with its reason in R13. Coverage at the top over all bench runs is 99.0% of lines (R11) and 99.0% of branches (R08, bench of c3e2e79), and it is part of CI. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit aa68c13, the last commit that changed `rtl/`. No RTL change was made in the first full pass. The one that its results call for, a register on `frx_valid` ahead of the receive clock gate to close the clock-gating miss (R13, R14), adds a cycle of receive latency and is open, with its reason in R13. Coverage at the top over all bench runs is 99.0% of lines (R11) and 99.0% of branches (R08, bench of c3e2e79), and it is part of CI. Later RTL changes need a reason from a report, a review or a failing test. The slice's synthesis now maps the queue arrays to flops before the generic passes, so that the flops keep the RTL's register names (R19); this changes no RTL.
 
 The slice's utilization, over the core less the macros, is 53.7% after placement and 59.2% after routing (`make utilization`, R17). At the routed cell area, 54% gives a slice core of 201.474 x 103.680 um (384 rows) and a slice die of 201.474 x 104.760 um, in a top die that stays 846.018 x 169.290 um (5:1) with the slice row at y = 60.48 um. That outline is for the limits at RTL freeze and is not yet in the locked limits.
 
@@ -58,7 +58,7 @@ The tools that the project needs are installed on the build machine, not in this
 | `make signoff-cases` | every bad input that the own checks above must reject |
 | `make pictures` | PNG of each routed level's GDS |
 
-At the top, `make signoff` does not reach a GDS yet, because the top's global routing does not end (R15). Sign-off is the machine's `signoff` command. The flat timing, insertion, utilization, scan shift, four-state and clamp-strip scripts cover what it does not measure, and each has a bad input in `tests/cases/` or made by its target that it must reject. The top's own checks read the top's whole sign-off run, so they cannot run until the top is routed.
+Sign-off is the machine's `signoff` command. The flat timing, insertion, utilization, scan shift, four-state and clamp-strip scripts cover what it does not measure, and each has a bad input in `tests/cases/` or made by its target that it must reject. The top's own checks read the top's whole sign-off run.
 
 `build/` holds every generated file. Each flow stage saves a database and reruns only when the content of its inputs changes.
 
