@@ -36,6 +36,8 @@ R16 064fe00 slice detail route \-       \-       \-   \-       16,799 \-
 R17 064fe00 slice sign-off     -229.7   -13,830  -7.2 \-       16,561 5,027
 R18 9b74a2c top   global route -654.7   -159,571 -194 16,658   \-     \-
 R19 1cfa511 slice synthesis    \-       \-       \-   \-       \-     \-
+R20 b6f7f28 top   detail route \-       \-       \-   \-       12,561 \-
+R21 b6f7f28 top   sign-off     \-       \-       \-   \-       \-     \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
 Overflow is that of global placement, except for R09, R15 and R18, whose
@@ -67,3 +69,5 @@ strips.
 * R17, first whole sign-off run of the slice: ``r17_slice_signoff.rst``
 * R18, top ports over the slice pins and bus lanes, global routing: ``r18_top_bus_lanes.rst``
 * R19, queue register names and the rtl check: ``r19_slice_register_names.rst``
+* R20, top detailed routing and GDS: ``r20_top_droute.rst``
+* R21, first whole sign-off run of the top, unfinished: ``r21_top_signoff.rst``

@@ -13,7 +13,7 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz | WNS -229.7 ps at SS on 464 of 10,552 endpoints, with the routed parasitics of a layout that keeps its router violations | R17, 064fe00 |
-| Core clock, top | 1.0 GHz | WNS -208.5 ps, TNS -20.2 ns after the clock tree (a clock-gating check on `frx_valid`), hold +9.4 ps | R13, d4f5c86 |
+| Core clock, top | 1.0 GHz | WNS -654.7 ps, TNS -159.6 ns, hold -193.7 ps at global routing with no repair after the clock trees (worst paths from the clamp enable copies to `ftx3_crc`) | R18, 9b74a2c |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
 | First beat in to first copy out | 16 cycles at most | 13 | bench `latency`, c3e2e79 |
@@ -24,8 +24,8 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 | Static IR drop, top share | 2.0% | VDD 1.20%, VDD_SW 1.61%, VSS 1.50% on the bare grid, estimated loads | R04, 39a5cc1 |
 | Static IR drop, slice share | 0.4% | VDD 0.75%, VSS 0.79% at the workload's 40.0 mW | R17, 064fe00 |
 | Insertion delay | 600 ps at most | slices' registers at about 744 ps from the `clk` pin (781 ps with the late derate), placement parasitics; 383 ps inside the routed slice | R13, R17 |
-| Clock skew | 100 ps at most | 117.8 ps inside the routed slice; top registers 602 to 925 ps | R17, R13 |
-| Hold at FF | met | slice -7.2 ps on 19 scan inputs, routed; top +9.4 ps after the clock tree | R17, R13 |
+| Clock skew | 100 ps at most | 117.8 ps inside the routed slice; top registers 307 to 721 ps after the clock tree | R17, R18 |
+| Hold at FF | met | slice -7.2 ps on 19 scan inputs, routed; top +9.0 ps after the clock tree, -193.7 ps at global routing | R17, R18 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | R08, c3e2e79 |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
@@ -85,10 +85,11 @@ Sign-off is the machine's `signoff` command. The flat timing, insertion, utiliza
 
 The scan shift simulation shifts a random pattern through every scan chain of the gate-level netlists in Icarus Verilog, with `scan_en` and `test_mode` high and both resets inactive. Each chain of a level's `scan_chains.txt` is first traced in the netlist: every flop's SI must come from the previous flop's QN through buffers only, SE from `scan_en`, and every flop of a chain from one clock port. The simulation then requires each `scan_out` to repeat its `scan_in` after exactly the listed length, inverted when the length is odd. At the top, the top chains are held at 0 in one run and at 1 in another, so that the isolation register and every north clamp enable copy take both values while the chains of slices 2 and 3 shift through the clamps (DR-6). `make scan-shift-case` swaps two SI nets of a slice chain in a copy of the netlist, which must be rejected. The SRAMs are stubs with unknown read data.
 
-The netlists are `build/mcr_slice/final.v` and `build/mcr_top/final.v`, and `SCANSHIFT_STAGE=placed` writes and uses netlists of the placed databases instead. The results are given below. The top has no final netlist yet, so its row is from the placed netlist.
+The netlists are `build/mcr_slice/final.v` and `build/mcr_top/final.v`, and `SCANSHIFT_STAGE=placed` writes and uses netlists of the placed databases instead. The results are given below.
 
 | Level | Chains | Lengths | Result | Run time |
 |---|---|---|---|---|
 | Slice, placed | 8 | 587 to 588 | pass | 40 s |
 | Slice, routed (`final.v`) | 8 | 587 to 588 | pass | not timed |
-| Top | 4 on `clk`, 1 on `hclk`, 32 through the slice ports | 2,470 to 2,471, 95, 587 to 588 | pass | 23 min |
+| Top, placed | 4 on `clk`, 1 on `hclk`, 32 through the slice ports | 2,470 to 2,471, 95, 587 to 588 | pass | 23 min |
+| Top, routed (`final.v`, R20) | 4 on `clk`, 1 on `hclk`, 32 through the slice ports | 2,470 to 2,471, 95, 587 to 588 | pass | about 30 min |
