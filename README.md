@@ -4,7 +4,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 ![Routed slice: the nine SRAMs in a row with the lane channels between them, the bands north and south](runs/img/r16_slice_routed.png)
 
-**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice is routed in detail with its violations kept (R16) and streamed to GDS, and has had a whole sign-off run (R17). At the top, ports placed over their slice pins and bus lanes for the nets shared by slices took the global route's overflow from 374,548 to 16,658 (R18), and the top is routed in detail with its violations kept (R20). Every open item stands in `signoff/pending` with its figure and cause.
+**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice is routed in detail with its violations kept (R16) and streamed to GDS, and has had a whole sign-off run (R17). At the top, ports placed over their slice pins and bus lanes for the nets shared by slices took the global route's overflow from 374,548 to 16,658 (R18), and the top is routed in detail with its violations kept (R20) and streamed to GDS. The top's first whole sign-off run (R21) had not finished when this state was recorded. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
