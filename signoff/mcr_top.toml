@@ -51,17 +51,13 @@ lib  = { slow = "build/mcr_slice_views/mcr_slice_SS.lib", typical = "build/mcr_s
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# Mode shift only shifts the chains and is not searched for crossings, so the
+# resets have no entry for it: one that matched nothing failed the check (R22).
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "hresetn"]
 modes  = ["func", "sw_off"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "hresetn"]
-modes  = ["shift"]
-reason = "in scan shift the tester holds both reset pins and every synchronizer stage is loaded from its chain"
 
 [[crossing]]
 scheme = "synchroniser"
