@@ -76,9 +76,14 @@ if {[llength $port_table] != 4 || [llength $group_table] != 4} {
 # Port bitmap table in the west, behind the fabric receive registers
 place_pairs $port_table 30.0 $sram_bottom 12.0 6.0
 
-# Group table around the centre, a pair on each side of the clock root
-place_pairs [lrange $group_table 0 1] [expr {$middle - 20.0 - 28.72}] $sram_bottom 12.0 6.0
-place_pairs [lrange $group_table 2 3] [expr {$middle + 20.0}] $sram_bottom 12.0 6.0
+# Group table as one block of both pairs, its east edge 20 um west of the
+# clock root, so that the ingress east of it is one region. With a pair on
+# each side of the root, the ingress straddled the east pair, and the east
+# broadcast and ingress input buses crossed its columns, where only M6 runs
+# east-west: 9,860 of the strip's 15,088 horizontal overflow after the last
+# global routing round lay there (R18, x = 440 to 480 um).
+set group_width [expr {4 * 8.36 + 2 * 12.0 + 6.0}]
+place_pairs $group_table [expr {$middle - 20.0 - $group_width}] $sram_bottom 12.0 6.0
 
 # ----------------------------------------------------------------------------
 # Clamp fences

@@ -26,10 +26,13 @@ foreach group [$block getGroups] {
 # Placement
 # ----------------------------------------------------------------------------
 # The south strip is mostly wiring for the 512-bit buses, so the cells are
-# spread at a low target density. Routability mode is left out: its estimate
-# counts the slice band, where the top has no horizontal layer, as overflow,
-# and it inflated cells for 15 rounds without gain.
-global_placement -timing_driven -density 0.35 -pad_left 1 -pad_right 1
+# spread at a low target density. At 0.35 the egress packed into bands at
+# x = 160 to 190 um, whose own wiring overflowed global routing there (17,269
+# after five rounds, R23); the strip's cells take 16% of its rows, so 0.25
+# costs no room. Routability mode is left out: its estimate counts the slice
+# band, where the top has no horizontal layer, as overflow, and it inflated
+# cells for 15 rounds without gain.
+global_placement -timing_driven -density 0.25 -pad_left 1 -pad_right 1
 
 # ----------------------------------------------------------------------------
 # Bus lanes
