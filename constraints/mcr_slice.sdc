@@ -74,7 +74,11 @@ set scan_inputs   [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs  [get_ports scan_out*]
 
 # broadcast, credit and configuration inputs
-set_input_delay  {*}$outside -min 0   $south_inputs
+# The top holds these inputs 50 ps past the mean clock arrival, so that their
+# hold padding sits in the top's south strip (16% of its rows used) and not in
+# the slice's south band. With -min 0, hold repair put 563 buffer chains on
+# these inputs and the band's router violations followed (R16, R26).
+set_input_delay  {*}$outside -min 50  $south_inputs
 set_input_delay  {*}$outside -max 650 $south_inputs
 
 # admission flags and configuration read data

@@ -376,6 +376,11 @@ top keeps the rest of the 877 ps that a south hop leaves (section 6.2), or on
 except ``clk``, ``scan_en`` and ``test_mode`` is registered inside the slice
 (``slice_id`` since R02).
 
+Minimum delays are 0, except on the slice's south inputs. The top holds those
+at least 50 ps past the mean clock arrival, so that the hold buffers of these
+short paths go into the top's south strip, which has room for them, and not
+into the slice's south band under the bank row.
+
 ====================================== ============== ===================== ==========
 Slice ports                            Budget         Slice's own path      Top's
                                                                             share

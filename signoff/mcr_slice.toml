@@ -35,11 +35,13 @@ name       = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Broadcast, credit and configuration inputs, from the top's south strip
+# Broadcast, credit and configuration inputs, from the top's south strip.
+# The top holds them 50 ps past the mean clock arrival, and adds the hold
+# buffers that this takes in its own strip.
 [[timing.port]]
 name     = ["slice_rst_n", "slice_id*", "bc_*", "cr_*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
 modes    = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.050, 0.650]
 
 # Admission flags and configuration read data, to the top's south strip
 [[timing.port]]

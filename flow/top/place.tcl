@@ -23,6 +23,31 @@ foreach group [$block getGroups] {
 }
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis gives each constant one tie cell, and a constant slice input then
+# ran from it to all four slices: a TIELO drove four lane buffers over 680 um,
+# at a slew of 3.1 ns after global routing (R24). Each load gets a tie cell of
+# its own, which the placer puts beside it.
+set tie_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} { continue }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} { continue }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach iterm [lrange $loads 1 end] {
+    set tie [odb::dbInst_create $block $master tie_[incr tie_cells]]
+    set tie_net [odb::dbNet_create $block tie_[set tie_cells]_net]
+    [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+  }
+}
+puts "tie cells added: $tie_cells"
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 # The south strip is mostly wiring for the 512-bit buses, so the cells are
