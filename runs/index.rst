@@ -38,10 +38,14 @@ R18 9b74a2c top   global route -654.7   -159,571 -194 16,658   \-     \-
 R19 1cfa511 slice synthesis    \-       \-       \-   \-       \-     \-
 R20 b6f7f28 top   detail route \-       \-       \-   \-       12,561 \-
 R21 b6f7f28 top   sign-off     \-       \-       \-   \-       \-     \-
+R22 214b01f top   sign-off     -438.5   \-       -172 \-       \-     \-
+R23 60044fb top   global route \-       \-       \-   28,141   \-     \-
+R24 60044fb top   global route -895.6   -54,971  -221 4,496    \-     \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
-Overflow is that of global placement, except for R09, R15 and R18, whose
-figures are the global router's (R15 counts tiles over capacity). R14 is after setup
+Overflow is that of global placement, except for R09, R15, R18, R23 and R24, whose
+figures are the global router's (R15 counts tiles over capacity; R23 is
+after five rounds, when it was stopped). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
 was stopped in its second iteration, and R16 keeps its routes after two
 iterations. The top's area is that of its own cells in the south and clamp
@@ -71,3 +75,5 @@ strips.
 * R19, queue register names and the rtl check: ``r19_slice_register_names.rst``
 * R20, top detailed routing and GDS: ``r20_top_droute.rst``
 * R21, first whole sign-off run of the top, unfinished: ``r21_top_signoff.rst``
+* R22, second whole sign-off run of the top, stopped for memory: ``r22_top_signoff.rst``
+* R23 and R24, group table block and placement density at the top: ``r23_top_group_table.rst``
