@@ -85,5 +85,30 @@ which were written, and ran after it (section 4).
 4. Own checks on this run's outputs
 ===================================
 
-See the table in section 4 of this record once filled in by the run of the
-checks; until then they are listed as not run.
+``make -k flat-timing clock-insertion utilization`` read this run's layout
+and parasitics and those of the slice's whole run (R17). The results are
+given below.
+
+======= ====== ========== =========== ===== ========== =========== =====
+Mode    Corner Setup (ps) Setup TNS   Fails Hold (ps)  Hold TNS    Fails
+======= ====== ========== =========== ===== ========== =========== =====
+func    SS     -588.6     -176,256.8  2,004 -171.5     -75,730.4   1,551
+func    FF     -284.8     -5,087.3    85    -180.5     -182,519.3  3,617
+sw_off  SS     -588.6     -168,635.9  1,948 -171.5     -75,730.4   1,551
+sw_off  FF     -284.8     -5,011.7    83    -180.5     -182,399.7  3,593
+shift   SS     +207.2     0           0     -171.5     -75,730.4   1,551
+shift   FF     +561.7     0           0     -180.5     -182,399.5  3,593
+======= ====== ========== =========== ===== ========== =========== =====
+
+At the boundaries (func, SS) the worst setup slack is -287.0 ps on the
+broadcast into slice 0's ingress, -359.4 ps on the admission flags, -350.8 ps
+on the configuration read data, +71.2 ps on fabric transmit and +318.2 ps on
+the credits.
+
+The clock check fails three rules: insertion 1,035.6 ps at a broadcast
+register of slice 0 (limit 600), skew 492.1 ps, and skew with OCV 548.7 ps
+(limit 100). ``hclk`` passes with 364.6 ps and 60.7 ps. Utilization fails at
+59.2% of the slice core less the macros (54% within 2 points); the SLVT
+share is 9.2% in the slice, 1.0% at the top and 6.8% over the chip (32% at
+most). The clamp-strip drop was not run, because it reads the IR check's
+output, which this run did not reach.
