@@ -2,15 +2,15 @@ name,figure,value
 mcr_slice,bench_copy_cycles,2
 mcr_slice,bench_first_copy_cycles,13
 mcr_slice,bench_write_cycles,2
-mcr_slice,cell_area_um2,4923.42
-mcr_slice,core_area_um2,20072.9
-mcr_slice,die_area_um2,20290.4
+mcr_slice,cell_area_um2,4728.21
+mcr_slice,core_area_um2,20127.3
+mcr_slice,die_area_um2,20344.8
 mcr_slice,excepted_endpoints,0
 mcr_slice,exceptions,4
-mcr_slice,hold_slack_ns,-0.0072
+mcr_slice,hold_slack_ns,-0.038952
 mcr_slice,period_ns,1
-mcr_slice,power_mw,40.0275
-mcr_slice,setup_slack_ns,-0.22972
-mcr_slice,synth_cells,29107
+mcr_slice,power_mw,38.9563
+mcr_slice,setup_slack_ns,-0.087334
+mcr_slice,synth_cells,29409
 mcr_slice,timed_endpoints,22328
-mcr_slice,wire_length_um,354542
+mcr_slice,wire_length_um,334175
