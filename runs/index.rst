@@ -41,15 +41,18 @@ R21 b6f7f28 top   sign-off     \-       \-       \-   \-       \-     \-
 R22 214b01f top   sign-off     -438.5   \-       -172 \-       \-     \-
 R23 60044fb top   global route \-       \-       \-   28,141   \-     \-
 R24 60044fb top   global route -895.6   -54,971  -221 4,496    \-     \-
+R25 1cfa511 slice detail route \-       \-       \-   \-       4,108  \-
+R26 161368d slice sign-off     -87.3    -1,186   -11  \-       2,092  \-
+R27 161368d top   detail route -562.7   -80,119  -159 6,119    4,114  \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
-Overflow is that of global placement, except for R09, R15, R18, R23 and R24, whose
+Overflow is that of global placement, except for R09, R15, R18, R23, R24 and R27, whose
 figures are the global router's (R15 counts tiles over capacity; R23 is
 after five rounds, when it was stopped). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
 was stopped in its second iteration, and R16 keeps its routes after two
-iterations. The top's area is that of its own cells in the south and clamp
-strips.
+iterations. R27's timing is that of its global routing. The top's area is
+that of its own cells in the south and clamp strips.
 
 2. Records
 ==========
@@ -77,3 +80,5 @@ strips.
 * R21, first whole sign-off run of the top, unfinished: ``r21_top_signoff.rst``
 * R22, second whole sign-off run of the top, stopped for memory: ``r22_top_signoff.rst``
 * R23 and R24, group table block and placement density at the top: ``r23_top_group_table.rst``
+* R25 and R26, slice rebuilt with register names and the input hold budget: ``r25_slice_rebuild.rst``
+* R27, top rebuilt on the new slice and floorplan, to GDS: ``r27_top_route.rst``
