@@ -43,5 +43,11 @@ set inputs  [delete_from_list [all_inputs] [get_ports clk]]
 
 set_input_delay  {*}$outside -min 0    $inputs
 set_input_delay  {*}$outside -max 4000 $inputs
+
+# The south inputs keep the functional mode's 50 ps hold budget, since the
+# top's registers and buffers that drive them are the same in shift.
+set south_inputs [get_ports {slice_rst_n slice_id* bc_* cr_* cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay  {*}$outside -min 50   $south_inputs
+set_input_delay  {*}$outside -max 4000 $south_inputs
 set_output_delay {*}$outside -min 0    [all_outputs]
 set_output_delay {*}$outside -max 4000 [all_outputs]

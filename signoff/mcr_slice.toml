@@ -55,10 +55,16 @@ name      = "ftx_*"
 modes     = ["func"]
 output_ns = [0.0, 0.550]
 
+# In shift every port has 40% of the tester period. The south inputs keep
+# the 50 ps hold budget of the functional mode.
 [[timing.port]]
-name       = "*"
+name      = ["slice_rst_n", "slice_id*", "bc_*", "cr_*", "cfg_valid", "cfg_write", "cfg_addr*", "cfg_wdata*"]
+modes     = ["shift"]
+input_pct = [0.5, 40.0]
+
+[[timing.port]]
+name       = ["adm_*", "cfg_rvalid", "cfg_rdata*", "ftx_*"]
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
