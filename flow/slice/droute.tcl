@@ -9,12 +9,11 @@ source $here/corners.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # ---- Detailed route -------------------------------------------------------------
-# Iterations 0 and 1 only: the lane channels left 41,049 violations after the
-# first pass, 16,799 after the second, then 13,388 and 9,682, at 20 to 25
-# minutes each. The routes are kept with their violations, since more
-# iterations do not converge on this placement.
+# Iterations 0 to 6: 12,134, 2,092, 1,600, 34, 6, 6 and 0 violations (R28).
+# The first two take about 20 minutes each, the rest work only where
+# violations remain.
 detailed_route \
-  -output_drc $dir/reports/11_route_drc.rpt -droute_end_iter 1 -verbose 1
+  -output_drc $dir/reports/11_route_drc.rpt -droute_end_iter 6 -verbose 1
 
 write_db $dir/11_route_unfilled.odb
 
