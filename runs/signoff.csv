@@ -7,10 +7,10 @@ mcr_slice,core_area_um2,20127.3
 mcr_slice,die_area_um2,20344.8
 mcr_slice,excepted_endpoints,0
 mcr_slice,exceptions,4
-mcr_slice,hold_slack_ns,-0.038952
+mcr_slice,hold_slack_ns,-0.01074
 mcr_slice,period_ns,1
-mcr_slice,power_mw,38.9563
-mcr_slice,setup_slack_ns,-0.087334
+mcr_slice,power_mw,38.9544
+mcr_slice,setup_slack_ns,-0.083317
 mcr_slice,synth_cells,29409
 mcr_slice,timed_endpoints,22328
-mcr_slice,wire_length_um,334175
+mcr_slice,wire_length_um,334141

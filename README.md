@@ -2,9 +2,9 @@
 
 Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip. It takes 128-byte cells from the packet processor, stores each cell once in every slice that serves one of its destination cards, and sends one copy to each card over that slice's fabric transmit port, as credits allow. In the other direction it checks cells from the fabric, looks up their port bitmap and hands them to the traffic manager. It is built in ASAP7 at a 1.0 GHz core clock as a top level, `mcr_top`, and one slice partition, `mcr_slice`, placed four times (slices 2 and 3 on the switched supply `VDD_SW`), with 44 SRAM macros.
 
-![Routed slice: the nine SRAMs in a row with the lane channels between them, the bands north and south](runs/img/r16_slice_routed.png)
+![Routed slice (R28): the nine SRAMs in a row with the lane channels between them, the bands north and south](runs/img/r28_slice_routed.png)
 
-**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice is routed in detail with its violations kept (R16) and streamed to GDS, and has had a whole sign-off run (R17). At the top, ports placed over their slice pins and bus lanes for the nets shared by slices took the global route's overflow from 374,548 to 16,658 (R18), and the top is routed in detail with its violations kept (R20) and streamed to GDS. The top's first whole sign-off run (R21) had not finished when this state was recorded. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice was rebuilt with its register names kept through synthesis and with the hold padding of its south inputs moved to the top, and its routes kept 2,092 violations against 16,799 before (R26); its whole sign-off run passes 19 checks, with routing, DRC, LVS, IR, slack, clock slew and electrical open (R26). The top was rebuilt on that slice with the group table as one block and a lower placement density: global routing overflow fell from 16,658 to 6,119 and the kept router violations from 12,561 to 4,114 (R27). No whole sign-off run of the top has finished: the one of R22 was ended by the machine's out-of-memory stop, and the routed top of R27 had the parts of a run listed in R29. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -12,25 +12,25 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz | WNS -229.7 ps at SS on 464 of 10,552 endpoints, with the routed parasitics of a layout that keeps its router violations | R17, 064fe00 |
-| Core clock, top | 1.0 GHz | WNS -654.7 ps, TNS -159.6 ns, hold -193.7 ps at global routing with no repair after the clock trees (worst paths from the clamp enable copies to `ftx3_crc`) | R18, 9b74a2c |
+| Core clock, slice | 1.0 GHz | WNS -87.3 ps at SS on 46 of 10,552 endpoints, routed, with its router violations kept | R26, 161368d |
+| Core clock, top | 1.0 GHz | WNS -562.7 ps, TNS -80.1 ns, hold -158.8 ps at global routing, no repair after the clock trees (worst path the clock-gating check from `frx_valid`); flat with the routed top of R20: -588.6 ps | R27, R22 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
 | First beat in to first copy out | 16 cycles at most | 13 | bench `latency`, c3e2e79 |
 | Slice cells (estimate) | about 27,000 | 27,088 without buffers and ties (`QUEUE_DEPTH` 15) | R01, 89df71c |
 | Top cells (estimate) | about 18,000 | 32,229 synthesized | R05, 39a5cc1 |
-| Slice utilization | 54% at RTL freeze | 53.7% placed, 59.2% routed | R12, R17 |
-| SLVT share | 32% of cells at most | 9.2% (slice, routed), 2.8% (top, clock tree), 7.4% over the chip | R17 |
+| Slice utilization | 54% at RTL freeze | 53.8% placed, 59.2% routed (R16 layout) | R26, R22 |
+| SLVT share | 32% of cells at most | 9.2% (slice), 1.0% (top), 6.8% over the chip, routed R16 slice and R20 top | R22 |
 | Static IR drop, top share | 2.0% | VDD 1.20%, VDD_SW 1.61%, VSS 1.50% on the bare grid, estimated loads | R04, 39a5cc1 |
-| Static IR drop, slice share | 0.4% | VDD 0.75%, VSS 0.79% at the workload's 40.0 mW | R17, 064fe00 |
-| Insertion delay | 600 ps at most | slices' registers at about 744 ps from the `clk` pin (781 ps with the late derate), placement parasitics; 383 ps inside the routed slice | R13, R17 |
-| Clock skew | 100 ps at most | 117.8 ps inside the routed slice; top registers 307 to 721 ps after the clock tree | R17, R18 |
-| Hold at FF | met | slice -7.2 ps on 19 scan inputs, routed; top +9.0 ps after the clock tree, -193.7 ps at global routing | R17, R18 |
+| Static IR drop, slice share | 0.4% | VDD 0.82%, VSS 0.71% at the workload's 39.0 mW | R26, 161368d |
+| Insertion delay | 600 ps at most | 1,035.6 ps from the `clk` pin to a broadcast register of slice 0, flat with extracted parasitics (R20 top, R16 slice) | R22 |
+| Clock skew | 100 ps at most | 492.1 ps, 548.7 ps with OCV, flat; inside the routed slice the port registers are within 50 ps of the mean | R22, R26 |
+| Hold at FF | met | slice -11.3 ps on 11 scan inputs, routed; top -158.8 ps at global routing, and -180.5 ps flat (R20 top) | R26, R27, R22 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | R08, c3e2e79 |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
 
-What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the routing of both levels, whose detailed routes keep their violations (the slice 16,561 in its south band, where hold repair of the broadcast inputs crowds the ingress registers, R16; the top 12,561, most of them around the ingress at the centre of the south strip, R20) and so fail DRC and LVS, the clock insertion and skew, which the depth of the trees below the clock gates sets (R12, R13, R14), and timing at the top, which was not repaired after global routing (R18).
+What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew, which the depth of the trees below the clock gates and the spread of the top's register clocks (226 to 779 ps after the pin, R27) set; timing at the top, which is not repaired after global routing (R27); and the routes that both levels keep with their violations, and so their DRC and LVS (the slice 2,092, R26; the top 4,114, R27).
 
 ## RTL freeze
 
