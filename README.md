@@ -4,7 +4,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 ![Routed slice (R28): the nine SRAMs in a row with the lane channels between them, the bands north and south](runs/img/r28_slice_routed.png)
 
-**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice was rebuilt with its register names kept through synthesis and with the hold padding of its south inputs moved to the top, and its routes kept 2,092 violations against 16,799 before (R26); its whole sign-off run passes 19 checks, with routing, DRC, LVS, IR, slack, clock slew and electrical open (R26). The top was rebuilt on that slice with the group table as one block and a lower placement density: global routing overflow fell from 16,658 to 6,119 and the kept router violations from 12,561 to 4,114 (R27). No whole sign-off run of the top has finished: the one of R22 was ended by the machine's out-of-memory stop, and the routed top of R27 had the parts of a run listed in R29. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice was rebuilt with its register names kept through synthesis and with the hold padding of its south inputs moved to the top (R26), and its detailed routes are now free of violations (R28). Its whole sign-off run passes 20 checks, DRC, LVS and routing among them, and leaves IR, slack, one clock pin's slew and slew on 407 pins open (R28). The top was rebuilt on that slice with the group table as one block and a lower placement density: global routing overflow fell from 16,658 to 6,119 and the kept router violations from 12,561 to 4,114 (R27). No whole sign-off run of the top has finished: the one of R22 was ended by the machine's out-of-memory stop, and the routed top of R27 had the parts of a run listed in R29. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz | WNS -87.3 ps at SS on 46 of 10,552 endpoints, routed, with its router violations kept | R26, 161368d |
+| Core clock, slice | 1.0 GHz | WNS -83.3 ps at SS on 57 of 10,552 endpoints, on routes with no violations | R28, f49ad7f |
 | Core clock, top | 1.0 GHz | WNS -562.7 ps, TNS -80.1 ns, hold -158.8 ps at global routing, no repair after the clock trees (worst path the clock-gating check from `frx_valid`); flat with the routed top of R20: -588.6 ps | R27, R22 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
@@ -22,15 +22,15 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 | Slice utilization | 54% at RTL freeze | 53.8% placed, 59.2% routed (R16 layout) | R26, R22 |
 | SLVT share | 32% of cells at most | 9.2% (slice), 1.0% (top), 6.8% over the chip, routed R16 slice and R20 top | R22 |
 | Static IR drop, top share | 2.0% | VDD 1.20%, VDD_SW 1.61%, VSS 1.50% on the bare grid, estimated loads | R04, 39a5cc1 |
-| Static IR drop, slice share | 0.4% | VDD 0.82%, VSS 0.71% at the workload's 39.0 mW | R26, 161368d |
+| Static IR drop, slice share | 0.4% | VDD 0.82%, VSS 0.70% at the workload's 39.0 mW | R28, f49ad7f |
 | Insertion delay | 600 ps at most | 1,035.6 ps from the `clk` pin to a broadcast register of slice 0, flat with extracted parasitics (R20 top, R16 slice) | R22 |
 | Clock skew | 100 ps at most | 492.1 ps, 548.7 ps with OCV, flat; inside the routed slice the port registers are within 50 ps of the mean | R22, R26 |
-| Hold at FF | met | slice -11.3 ps on 11 scan inputs, routed; top -158.8 ps at global routing, and -180.5 ps flat (R20 top) | R26, R27, R22 |
+| Hold at FF | met | slice -10.7 ps on 11 scan inputs, routed; top -158.8 ps at global routing, and -180.5 ps flat (R20 top) | R28, R27, R22 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | R08, c3e2e79 |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
 
-What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew, which the depth of the trees below the clock gates and the spread of the top's register clocks (226 to 779 ps after the pin, R27) set; timing at the top, which is not repaired after global routing (R27); and the routes that both levels keep with their violations, and so their DRC and LVS (the slice 2,092, R26; the top 4,114, R27).
+What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew, which the depth of the trees below the clock gates and the spread of the top's register clocks (226 to 779 ps after the pin, R27) set; timing at the top, which is not repaired after global routing (R27); and the top's routes, which keep 4,114 violations after two router iterations (R27), while the slice's route clean after seven (R28).
 
 ## RTL freeze
 
