@@ -64,3 +64,33 @@ The worst setup path is still the clock-gating check from ``frx_valid`` to
 the receive clock gate. The hold misses are scan inputs between registers
 whose clocks the top's tree places far apart (226 to 779 ps, R27), and
 they grew with the routed clock wires.
+
+3. Own checks
+=============
+
+``make -k flat-timing clock-insertion utilization`` read the first part's
+layout and parasitics and those of the slice's run of R28. Flat timing
+fails in every run, as below.
+
+======= ====== ========== =========== ===== ========== =========== =====
+Mode    Corner Setup (ps) Setup TNS   Fails Hold (ps)  Hold TNS    Fails
+======= ====== ========== =========== ===== ========== =========== =====
+func    SS     -584.5     -78,052.8   950   -146.1     -30,374.9   1,590
+func    FF     -265.6     -817.5      9     -156.6     -125,074.9  3,916
+sw_off  SS     -584.5     -76,587.9   933   -146.1     -30,374.9   1,590
+sw_off  FF     -265.6     -817.5      9     -156.6     -125,074.9  3,916
+shift   SS     +230.4     0           0     -146.1     -30,374.9   1,590
+shift   FF     +476.8     0           0     -156.6     -124,954.0  3,914
+======= ====== ========== =========== ===== ========== =========== =====
+
+At the boundaries (func, SS) the worst setup slack is -70.3 ps on the
+broadcast into slice 0 (-287.0 ps in R22), -77.4 ps on the admission flags
+(-359.4 ps), -373.5 ps on the configuration read data, and +176.2 ps on
+fabric transmit.
+
+The clock check fails three rules: insertion 968.3 ps at a residue header
+SRAM of slice 0 (limit 600; 1,035.6 ps in R22), skew 373.7 ps and skew with
+OCV 440.2 ps (limit 100). The slice clock pins arrive 390.1 to 559.6 ps
+after the pin, 169.5 ps apart, against 320.5 to 322.1 ps after the clock
+trees with estimated wires: the trunk's routed wires are not balanced.
+Inside each slice the spread is 88.6 ps. ``hclk`` passes (229.2 ps, 25.7 ps).

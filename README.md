@@ -90,6 +90,6 @@ The netlists are `build/mcr_slice/final.v` and `build/mcr_top/final.v`, and `SCA
 | Level | Chains | Lengths | Result | Run time |
 |---|---|---|---|---|
 | Slice, placed | 8 | 587 to 588 | pass | 40 s |
-| Slice, routed (`final.v`) | 8 | 587 to 588 | pass | not timed |
+| Slice, routed (`final.v`, R26; R28 has the same netlist) | 8 | 587 to 588 | pass | not timed |
 | Top, placed | 4 on `clk`, 1 on `hclk`, 32 through the slice ports | 2,470 to 2,471, 95, 587 to 588 | pass | 23 min |
 | Top, routed (`final.v`, R20) | 4 on `clk`, 1 on `hclk`, 32 through the slice ports | 2,470 to 2,471, 95, 587 to 588 | pass | about 30 min |
