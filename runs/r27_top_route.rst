@@ -14,7 +14,8 @@ for detailed routing. It has the group table block and the placement
 density of R24, a tie cell for each load, and the slice's timing model from
 the clock tree of R26, in which the south inputs are held 50 ps past the
 mean by the top. The slice abstract is the routed slice's (the pins are the
-same in every slice run), and the GDS holds the routed slice of R26.
+same in every slice run, R16's database was used), and the GDS holds the
+routed slice of R26.
 
 2. Result
 =========
@@ -53,3 +54,15 @@ from ``frx_valid`` (-562.7 ps); the egress's port table reads follow
 (-405.6 ps). Timing is not repaired after global routing.
 
 The layout picture is ``runs/img/r27_top_routed.png``.
+
+3. Fault found later
+====================
+
+The slice abstract came from R16's database, which is 100.71 um tall. The
+slice of R25 to R28 is one row taller (100.98 um), because the register-name
+step of R19 added 302 cells and the floorplan adds rows as the area needs.
+So the top was laid out for a slice 0.27 um shorter than the one that its
+GDS holds (R29 shows it as 136 opens at slice 2's ``ftx_data`` pins and 592
+differences between the LEFs). The flow itself takes the abstract from the
+routed slice (``flow/top.mk``); only this run overrode it, and the top must
+be laid out again on the current slice.

@@ -42,6 +42,9 @@ grid         pass   9 of 9 items passed
 parasitics   pass   3 of 3 items passed
 corners      pass   14 of 14 items passed
 placement    pass   4 of 5, only its stale pending row (removed)
+ir           pass   3 of 4, only its stale pending row (removed)
+macros       open   592 differences from the slice LEF (R27 section 3)
+lvs          open   250 shorts; 136 opens at slice 2's ``ftx_data`` pins
 electrical   open   1,832 pins over the slew limit at SS, worst 936 ps; 1 over cap
 slack        open   setup -494.2 ps, output setup -207.0 ps, hold -150.7 ps at FF
 ============ ====== ==============================================================
@@ -94,3 +97,15 @@ OCV 440.2 ps (limit 100). The slice clock pins arrive 390.1 to 559.6 ps
 after the pin, 169.5 ps apart, against 320.5 to 322.1 ps after the clock
 trees with estimated wires: the trunk's routed wires are not balanced.
 Inside each slice the spread is 88.6 ps. ``hclk`` passes (229.2 ps, 25.7 ps).
+
+Utilization fails at 56.6% of the slice core less the macros (54% within 2
+points); the SLVT share is 10.7% in the slice, 1.3% at the top and 7.8%
+over the chip.
+
+4. Not reported
+===============
+
+Clocks, sdc, constrained and exceptions (first part) and routing (second
+part) had not reported when this record was written; the run ends when
+this work stops. The clamp-strip drop script was not run on this run's IR
+output.
