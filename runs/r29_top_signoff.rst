@@ -107,5 +107,10 @@ over the chip.
 
 Clocks, sdc, constrained and exceptions (first part) and routing (second
 part) had not reported when this record was written; the run ends when
-this work stops. The clamp-strip drop script was not run on this run's IR
-output.
+this work stops.
+
+The clamp-strip drop (``make ir-clamp-strip``) on this run's IR output
+passes: VDD 0.53% and VSS 0.55% in the whole strip and over slices 2 and 3
+(limit 2%). The IR check itself reads VDD 1.23% and VSS 1.26%, and VDD_SW
+0.00%, which suggests that the current of slices 2 and 3 is not placed on
+the switched supply; this is not yet checked.

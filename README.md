@@ -13,19 +13,19 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz | WNS -83.3 ps at SS on 57 of 10,552 endpoints, on routes with no violations | R28, f49ad7f |
-| Core clock, top | 1.0 GHz | WNS -562.7 ps, TNS -80.1 ns, hold -158.8 ps at global routing, no repair after the clock trees (worst path the clock-gating check from `frx_valid`); flat with the routed top of R20: -588.6 ps | R27, R22 |
+| Core clock, top | 1.0 GHz | WNS -494.2 ps at SS on 693 endpoints, TNS -62.7 ns, routed with no repair after the clock trees (clock-gating check from `frx_valid`); flat -584.5 ps on 950 endpoints | R29 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
 | First beat in to first copy out | 16 cycles at most | 13 | bench `latency`, c3e2e79 |
 | Slice cells (estimate) | about 27,000 | 27,088 without buffers and ties (`QUEUE_DEPTH` 15) | R01, 89df71c |
 | Top cells (estimate) | about 18,000 | 32,229 synthesized | R05, 39a5cc1 |
-| Slice utilization | 54% at RTL freeze | 53.8% placed, 59.2% routed (R16 layout) | R26, R22 |
-| SLVT share | 32% of cells at most | 9.2% (slice), 1.0% (top), 6.8% over the chip, routed R16 slice and R20 top | R22 |
-| Static IR drop, top share | 2.0% | VDD 1.20%, VDD_SW 1.61%, VSS 1.50% on the bare grid, estimated loads | R04, 39a5cc1 |
+| Slice utilization | 54% at RTL freeze | 53.8% placed, 56.6% routed | R26, R29 |
+| SLVT share | 32% of cells at most | 10.7% (slice), 1.3% (top), 7.8% over the chip, routed | R29 |
+| Static IR drop, top share | 2.0% | VDD 1.23%, VSS 1.26% on the routed top; VDD_SW reads 0.00%, so the switched slices' current is probably not placed on it (not yet checked); clamp strip 0.53% and 0.55% | R29 |
 | Static IR drop, slice share | 0.4% | VDD 0.82%, VSS 0.70% at the workload's 39.0 mW | R28, f49ad7f |
-| Insertion delay | 600 ps at most | 1,035.6 ps from the `clk` pin to a broadcast register of slice 0, flat with extracted parasitics (R20 top, R16 slice) | R22 |
-| Clock skew | 100 ps at most | 492.1 ps, 548.7 ps with OCV, flat; inside the routed slice the port registers are within 50 ps of the mean | R22, R26 |
-| Hold at FF | met | slice -10.7 ps on 11 scan inputs, routed; top -158.8 ps at global routing, and -180.5 ps flat (R20 top) | R28, R27, R22 |
+| Insertion delay | 600 ps at most | 968.3 ps from the `clk` pin to a slice SRAM, flat with extracted parasitics; the slice clock pins arrive 390 to 560 ps after the pin | R29 |
+| Clock skew | 100 ps at most | 373.7 ps, 440.2 ps with OCV, flat; 88.6 ps inside each slice, whose port registers are within 50 ps of the mean | R29, R28 |
+| Hold at FF | met | slice -10.7 ps on 11 scan inputs, routed; top -150.7 ps on 3,859 endpoints, mostly scan inputs, routed | R28, R29 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 25 of 30, 13 of 20 | R08, c3e2e79 |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
