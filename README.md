@@ -36,7 +36,7 @@ What is open is listed in `signoff/pending`, one row a check, with its figure an
 
 The RTL is frozen at commit aa68c13, the last commit that changed `rtl/`. No RTL change was made in the first full pass. The one that its results call for, a register on `frx_valid` ahead of the receive clock gate to close the clock-gating miss (R13, R14), adds a cycle of receive latency and is open, with its reason in R13. Coverage at the top over all bench runs is 99.0% of lines (R11) and 99.0% of branches (R08, bench of c3e2e79), and it is part of CI. Later RTL changes need a reason from a report, a review or a failing test. The slice's synthesis now maps the queue arrays to flops before the generic passes, so that the flops keep the RTL's register names (R19); this changes no RTL.
 
-The slice's utilization, over the core less the macros, is 53.7% after placement and 59.2% after routing (`make utilization`, R17). At the routed cell area, 54% gives a slice core of 201.474 x 103.680 um (384 rows) and a slice die of 201.474 x 104.760 um, in a top die that stays 846.018 x 169.290 um (5:1) with the slice row at y = 60.48 um. That outline is for the limits at RTL freeze and is not yet in the locked limits.
+The slice's utilization, over the core less the macros, is 53.8% after placement and 56.6% on the clean routes of R28 (`make utilization`, R29). At that cell area, 54% gives a slice core of 201.474 x 101.790 um (377 rows) and a slice die of 201.474 x 102.870 um, in a top die that stays 846.018 x 169.290 um (5:1) with the slice row at y = 62.40 um. That outline is for the limits at RTL freeze and is not yet in the locked limits.
 
 ## Using the repository
 
