@@ -4,7 +4,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 ![Routed slice (R28): the nine SRAMs in a row with the lane channels between them, the bands north and south](runs/img/r28_slice_routed.png)
 
-**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice was rebuilt with its register names kept through synthesis and with the hold padding of its south inputs moved to the top (R26), and its detailed routes are now free of violations (R28). Its whole sign-off run passes 20 checks, DRC, LVS and routing among them, and leaves IR, slack, one clock pin's slew and slew on 407 pins open (R28). The top was rebuilt on that slice with the group table as one block and a lower placement density: global routing overflow fell from 16,658 to 6,119 and the kept router violations from 12,561 to 4,114 (R27). No whole sign-off run of the top has finished: the one of R22 was ended by the machine's out-of-memory stop, and the routed top of R27 had the parts of a run listed in R29. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: first full pass, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice was rebuilt with its register names kept through synthesis and with the hold padding of its south inputs moved to the top (R26), and its detailed routes are now free of violations (R28). Its whole sign-off run passes 20 checks, DRC, LVS and routing among them, and leaves IR, slack, one clock pin's slew and slew on 407 pins open (R28). The top was rebuilt on that slice with the group table as one block and a lower placement density: global routing overflow fell from 16,658 to 6,119 and the kept router violations from 12,561 to 4,114 (R27). That run used the abstract of the earlier slice, one row shorter than the current one, so the top must be laid out again on the current slice (R27, section 3). No whole sign-off run of the top has finished: the one of R22 was ended by the machine's out-of-memory stop, and the routed top of R27 had the parts of a run listed in R29. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## Targets and results
 
