@@ -58,7 +58,7 @@ The tools that the project needs are installed on the build machine, not in this
 | `make signoff-cases` | every bad input that the own checks above must reject |
 | `make pictures` | PNG of each routed level's GDS |
 
-Sign-off is the machine's `signoff` command. The flat timing, insertion, utilization, scan shift, four-state and clamp-strip scripts cover what it does not measure, and each has a bad input in `tests/cases/` or made by its target that it must reject. The top's own checks read the top's whole sign-off run.
+Sign-off is the machine's `signoff` command. The flat timing, insertion, utilization, scan shift, four-state and clamp-strip scripts cover what it does not measure, and each has a bad input in `tests/cases/` or made by its target that it must reject. The top's own checks read the layout, parasitics and IR output of the top's sign-off run in `build/signoff/mcr_top` (in R29 a run of part of the checks).
 
 `build/` holds every generated file. Each flow stage saves a database and reruns only when the content of its inputs changes.
 
