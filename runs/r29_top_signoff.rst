@@ -45,6 +45,7 @@ placement    pass   4 of 5, only its stale pending row (removed)
 ir           pass   3 of 4, only its stale pending row (removed)
 macros       open   592 differences from the slice LEF (R27 section 3)
 lvs          open   250 shorts; 136 opens at slice 2's ``ftx_data`` pins
+routing      open   4 of 36 items; the router's kept violations by rule
 electrical   open   1,832 pins over the slew limit at SS, worst 936 ps; 1 over cap
 slack        open   setup -494.2 ps, output setup -207.0 ps, hold -150.7 ps at FF
 ============ ====== ==============================================================
@@ -105,8 +106,8 @@ over the chip.
 4. Not reported
 ===============
 
-Clocks, sdc, constrained and exceptions (first part) and routing (second
-part) had not reported when this record was written; the run ends when
+Clocks, sdc, constrained and exceptions (first part) had not reported when
+this record was written; the run ends when
 this work stops.
 
 The clamp-strip drop (``make ir-clamp-strip``) on this run's IR output
