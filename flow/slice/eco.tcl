@@ -127,8 +127,12 @@ report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 \
 # ---- Repair ------------------------------------------------------------------
 # Hold margin of 10 ps, because hold inside a block reads 4 to 6 ps worse when
 # timed flat with the top.
+# No buffer removal: removing a buffer merges two nets, and the incremental
+# global router then looks for the merged net's segments in a route that it
+# never built (the database holds detailed wires only) and stops with GRT-0703
+# (R33, R37).
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 summary $reports/12_eco.txt "repaired, before legalisation"
 
