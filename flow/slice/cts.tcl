@@ -177,7 +177,9 @@ foreach leaf [get_cells -hierarchical clkbuf_leaf_*] {
 }
 if {[llength $free_leaves] == 0} { error "no leaf buffer of the free clock tree" }
 
-set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+# BUFx6f, since each drives one clock pin: the BUFx12f of R37 stood at the
+# lane channels' row ends and drew the worst static drop (35 to 50 uW each).
+set sram_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 foreach entry $srams {
   set sram [lindex $entry 0]
   set pin  [$sram findITerm clk]
@@ -213,7 +215,7 @@ foreach entry $srams {
 set port_net [$block findNet clk]
 set port_pin [$block findBTerm clk]
 set port_box [$port_pin getBBox]
-set port_buffer [odb::dbInst_create $block $sram_buffer clkbuf_port]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clkbuf_port]
 $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
   [expr {[$port_box yMax] + 540}]
 $port_buffer setPlacementStatus PLACED

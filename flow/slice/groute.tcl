@@ -16,17 +16,54 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-M6 0.2
-global_route -congestion_iterations 50 \
+# The clock nets lose the tree builder's double-spacing rule. With overflow
+# left after the rounds, the router drops such a rule from one net at a time
+# and runs all its rounds again (R38).
+set relaxed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "clock nets without their non-default rule: $relaxed"
+
+# A few dozen gcells of overflow are left to the detailed router.
+global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $dir/reports/10_route_congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $dir/10_groute_estimate.spef
+# The estimates are written once for each corner, as NAME_CORNER.spef.
+proc summary {file mode title} {
+  set report [open $file $mode]
+  puts $report $title
+  puts $report [format "  worst setup slack (slow)   %8.1f ps" [sta::worst_slack -max]]
+  puts $report [format "  total negative slack       %8.1f ps" [sta::total_negative_slack -max]]
+  puts $report [format "  worst hold slack (fast)    %8.1f ps" [sta::worst_slack -min]]
+  puts $report [format "  pins over the slew limit   %8d" [sta::max_slew_violation_count]]
+  close $report
+}
+summary $dir/reports/10_groute.txt w "routed"
+
+# ---- Repair on the routes' parasitics ------------------------------------------
+# With the router's own parasitics each repair move reroutes its nets
+# incrementally, and that stopped the stage with GRT-0183 (heap underflow in the
+# maze router) on a signal net. The routes' parasitics are read back from a
+# SPEF over placement estimates instead, so untouched nets keep their routed
+# values and edited ones are estimated from placement, and the slice is routed
+# again from scratch (about six minutes).
+estimate_parasitics -placement
+read_spef -corner slow $dir/10_groute_estimate_slow.spef
+read_spef -corner fast $dir/10_groute_estimate_fast.spef
+repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $dir/reports/10_route_congestion_incr.rpt
+check_placement -verbose
+summary $dir/reports/10_groute.txt a "repaired, before routing again"
 
-set out [open $dir/reports/10_groute.txt w]
-puts $out [format "worst setup slack (slow, global route)  %.1f ps" [sta::worst_slack -max]]
-puts $out [format "worst hold slack (global route)         %.1f ps" [sta::worst_slack -min]]
-close $out
+global_route -congestion_iterations 50 -allow_congestion \
+  -congestion_report_file $dir/reports/10_route_congestion_repaired.rpt -verbose
+estimate_parasitics -global_routing
+summary $dir/reports/10_groute.txt a "routed again"
+puts [exec cat $dir/reports/10_groute.txt]
 write_db $dir/10_groute.odb
