@@ -53,7 +53,6 @@ proc connections {block} {
 }
 
 remove_fillers
-global_route -start_incremental
 set before [placement $block]
 set wiring [connections $block]
 
@@ -127,12 +126,8 @@ report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 \
 # ---- Repair ------------------------------------------------------------------
 # Hold margin of 10 ps, because hold inside a block reads 4 to 6 ps worse when
 # timed flat with the top.
-# No buffer removal: removing a buffer merges two nets, and the incremental
-# global router then looks for the merged net's segments in a route that it
-# never built (the database holds detailed wires only) and stops with GRT-0703
-# (R33, R37).
 repair_design
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 summary $reports/12_eco.txt "repaired, before legalisation"
 
@@ -173,7 +168,9 @@ foreach inst [$block getInsts] {
     dict lappend bins $bx,[expr {[$box yMin] / $bin_size}] $inst
   }
 }
-set margin [ord::microns_to_dbu 1.0]
+# Only cells in the same row, within 0.1 um: a margin of 1 um in every
+# direction took in 21,873 nets on R37's routes.
+set margin [ord::microns_to_dbu 0.1]
 set neighbours 0
 dict for {name entry} $after {
   if {[dict exists $before $name] &&
@@ -181,8 +178,8 @@ dict for {name entry} $after {
   set box [[$block findInst $name] getBBox]
   set x0 [expr {[$box xMin] - $margin}]
   set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
+  set y0 [expr {[$box yMin] + 1}]
+  set y1 [expr {[$box yMax] - 1}]
   for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
     for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
       if {![dict exists $bins $bx,$by]} continue
@@ -218,7 +215,16 @@ foreach name [dict keys $touched] {
 }
 puts "nets edited: [dict size $touched], wires removed: $destroyed"
 
-global_route -end_incremental \
+# The global router routes only the nets that have no wires. Its incremental
+# mode is not used: on a database read back from detailed routing it ran the
+# maze router for over 50 minutes without ending (R38), and repair moves
+# inside it stopped with GRT-0703 (R33, R37).
+# The routed wires already take their tracks, so no layer is derated, and what
+# overflow remains after ten rounds is left to the detailed router, which sees
+# the real wires. Not timing driven: the router's slack updates took most of
+# its time.
+set_global_routing_layer_adjustment M2-M6 0.0
+global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
   -congestion_report_file $reports/12_eco_congestion.rpt
 
 # ---- Detailed route and fill -------------------------------------------------
@@ -234,8 +240,7 @@ for {set attempt 1} {1} {incr attempt} {
   set wire [[$iterm getNet] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   puts "route attempt $attempt stopped at $pin: its net is routed again"
-  global_route -start_incremental
-  global_route -end_incremental
+  global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0
 }
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
