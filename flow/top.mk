@@ -127,13 +127,13 @@ $(T)/reports/ir_bare_grid.txt: $(TOP_STAMPS)/ir_bare_grid.sha256
 	$(call run_logged,$(T)/logs/ir_bare_grid.log,$(TOP_RUNTIMES),$(OPENROAD_TOP) scripts/ir_bare_grid.tcl)
 
 $(TOP_STAMPS)/7_place.sha256: $(T)/6_pdn.odb FORCE
-	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/picture.py $(TOP_COMMON))
+	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/strips.tcl $(TOP_SCRIPTS)/picture.py $(TOP_COMMON))
 $(T)/7_place.odb: $(TOP_STAMPS)/7_place.sha256
 	$(call run_logged,$(T)/logs/7_place.log,$(TOP_RUNTIMES),$(OPENROAD_TOP) $(TOP_SCRIPTS)/place.tcl)
 	$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py
 
 # ---- 8 to 10: clock trees and routing, both corners ----------------------------------
-TOP_LATE := $(TOP_SCRIPTS)/corners.tcl $(TOP_SDC) constraints/mcr_top_crossings.sdc $(VIEWS_LIBS)
+TOP_LATE := $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/strips.tcl $(TOP_SDC) constraints/mcr_top_crossings.sdc $(VIEWS_LIBS)
 
 $(TOP_STAMPS)/8_cts.sha256: $(T)/7_place.odb FORCE
 	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/cts.tcl $(TOP_LATE))

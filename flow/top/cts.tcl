@@ -644,6 +644,8 @@ repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # tree, more than the default buffer allowance (RSZ-0060 at 9,556).
 repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
 repair_design
+source flow/top/strips.tcl
+move_off_slices
 detailed_placement -max_displacement {1000 250}
 check_placement -verbose
 foreach net $trunk_nets {

@@ -202,6 +202,8 @@ for {set y [$core yMin]} {$y + $height <= [$core yMax]} {incr y $height} {
 
 # Repair buffers of nets that cross the band, the clamp enable above all, can
 # land over a slice, up to 54 um (200 rows) from the nearest strip.
+source flow/top/strips.tcl
+move_off_slices
 detailed_placement -max_displacement {1000 250}
 
 # ----------------------------------------------------------------------------
@@ -212,6 +214,7 @@ detailed_placement -max_displacement {1000 250}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
+move_off_slices
 detailed_placement -max_displacement {1000 250}
 check_placement -verbose
 
