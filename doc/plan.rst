@@ -397,7 +397,12 @@ Leaves of at most 24 registers within 40 um give about 200 leaves; an H-tree
 to them from the pin needs about eight levels, and the clock gates with
 their subtrees (up to 1,024 registers behind one gate) add two to four
 stages below the gate, which the builder balances by delay buffers ahead of
-the free registers. The clock-tree database of R33 gives its registers
+the free registers. A gate with more than 128 registers is therefore copied,
+one copy for each group of registers that lie together, so that no gate has
+more than two levels below it; with the gates clustered in fours the
+registers see the clock 277.7 to 368.9 ps after the edge on placement
+estimates, mean 317.2 ps, against 323.3 to 414.3 ps in R37 (R38). These
+figures include the SDC's driving cell at the pin, about 44 ps. The clock-tree database of R33 gives its registers
 255.6 to 353.0 ps after the pin, mean 301.5 ps; R28's routed slice, with an
 LVT tree, gave 188.2 to 304.4 ps, mean 237.5 ps. Both exceed the budget of
 250 ps at the late end and the 30 ps spread by about 70 ps.
@@ -523,11 +528,19 @@ M4 supply pins from M5.
 Level   Layer    Width (um) Pitch (um) Nets
 ======= ======== ========== ========== ========================================
 Slice   M1, M2   0.018      0.54       ``VDD``, ``VSS`` rails
-Slice   M5       0.12       5.4        ``VDD``, ``VSS`` pair
-Slice   M6       0.288      5.4        ``VDD``, ``VSS`` pair, supply pins
+Slice   M5       0.12       see below  ``VDD``, ``VSS`` pair
+Slice   M6       0.288      2.7        ``VDD``, ``VSS`` pair, supply pins
 Top     M7       0.544      6.4        ``VDD``, ``VSS``, ``VDD_SW``
 Top     M8, M9   1.6        8.0        ``VDD``, ``VSS``, ``VDD_SW``
 ======= ======== ========== ========== ========================================
+
+The slice's M5 pairs are not periodic. Each lane channel has two pairs, two
+sites in from the ends of its rows, where the SRAM clock buffers stand; each
+bank has three, at a sixth, a half and five sixths of its width; the columns
+east of the macro row keep a 5.4 um pitch. At 5.4 um everywhere, the channel
+rows' ends were up to 5.3 um of rail from their only pair, and the rails
+carried 65 to 75% of the slice's worst drop (R38). Half that pitch everywhere
+took the channels' M5 tracks and did not route (R33).
 
 The three mesh nets are evenly spaced in each pitch. ``VDD_SW`` is then cut
 back to the span of slices 2 and 3, so over those slices the mesh keeps
