@@ -23,112 +23,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ---- Clock gate copies -----------------------------------------------------------
-# R37's tree reached its registers at 350 to 414 ps at SS on placement estimates,
-# against the slice's share of about 300 ps under the top's 600 ps cap. The
-# latest groups were the largest gated ones (the remaining counts: 1,024
-# registers, the read lanes and beats: 512 and 640, the north outputs: 559):
-# each hangs four buffer levels below one ICGx1 whose clock pin the tree reaches
-# at about 190 ps, and the free tree was delayed by ten buffers to match them.
-# Every gate with more than gate_group registers is therefore copied: its
-# registers are split into groups that lie close together (k-means on their
-# positions, started from points spread along x), and each group gets its own
-# copy of the gate at the group's centre, with the gate's clock, enable and
-# test-enable nets. The copies are the same cell with the same inputs, so each
-# register sees the same gated clock; the tree builder then gives each copy a
-# subtree of one or two levels.
-set gate_group 128
-proc kmeans {points k} {
-  # points: list of {x y}; returns the group index of each point
-  set sorted [lsort -integer -index 0 $points]
-  set n [llength $points]
-  set centres {}
-  for {set j 0} {$j < $k} {incr j} {
-    lappend centres [lindex $sorted [expr {int(($j + 0.5) * $n / $k)}]]
-  }
-  set groups {}
-  for {set round 0} {$round < 30} {incr round} {
-    set groups {}
-    foreach p $points {
-      lassign $p x y
-      set best -1
-      set best_d 0
-      for {set j 0} {$j < $k} {incr j} {
-        lassign [lindex $centres $j] cx cy
-        set d [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best < 0 || $d < $best_d} { set best $j; set best_d $d }
-      }
-      lappend groups $best
-    }
-    set sums [lrepeat $k {0 0 0}]
-    foreach p $points g $groups {
-      lassign [lindex $sums $g] sx sy sn
-      lset sums $g [list [expr {$sx + [lindex $p 0]}] [expr {$sy + [lindex $p 1]}] [incr sn]]
-    }
-    set moved 0
-    for {set j 0} {$j < $k} {incr j} {
-      lassign [lindex $sums $j] sx sy sn
-      if {$sn == 0} continue
-      set c [list [expr {$sx / $sn}] [expr {$sy / $sn}]]
-      if {$c ne [lindex $centres $j]} { set moved 1 }
-      lset centres $j $c
-    }
-    if {!$moved} break
-  }
-  return [list $groups $centres]
-}
-set gate_copies {}
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set gclk [[$gate findITerm GCLK] getNet]
-  set sinks {}
-  set points {}
-  foreach iterm [$gclk getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lappend sinks $iterm
-    set box [[$iterm getInst] getBBox]
-    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set count [llength $sinks]
-  if {$count <= $gate_group} continue
-  set k [expr {($count + $gate_group - 1) / $gate_group}]
-  lassign [kmeans $points $k] groups centres
-  set nets [list $gclk]
-  for {set j 1} {$j < $k} {incr j} {
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$j"]
-    foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-    set net [odb::dbNet_create $block "[$gclk getName]_copy$j"]
-    $net setSigType [$gclk getSigType]
-    [$copy findITerm GCLK] connect $net
-    lassign [lindex $centres $j] cx cy
-    $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
-    $copy setPlacementStatus PLACED
-    lappend nets $net
-  }
-  lassign [lindex $centres 0] cx cy
-  $gate setLocation [expr {int($cx)}] [expr {int($cy)}]
-  set sizes [lrepeat $k 0]
-  foreach iterm $sinks g $groups {
-    lset sizes $g [expr {[lindex $sizes $g] + 1}]
-    if {$g == 0} continue
-    $iterm disconnect
-    $iterm connect [lindex $nets $g]
-  }
-  lappend gate_copies [format "%s: %d registers in %d groups (%s)" [$gate getName] $count $k [join $sizes " "]]
-}
-puts "clock gates copied: [llength $gate_copies]"
-foreach line $gate_copies { puts "  $line" }
-
 # ---- Tree ---------------------------------------------------------------------
 # SLVT buffers: the slice's tree took about 290 ps in LVT (R28), and the top's
 # insertion cap of 600 ps leaves it about 250 ps beside the trunk; SLVT stages
 # are some 13% faster at the same size. Sinks are clustered so that each leaf
-# buffer drives a compact group beside the lane channels. The clock gates (and
-# their copies) are clustered in fours within 20 um, and long branches get a
-# buffer every 80 um: with the tree builder's defaults the leaf buffers that
-# fed the gates took about 100 ps each, driving gates far apart, and the
-# registers reached 289 to 397 ps (mean 340 ps); with these settings 278 to
-# 369 ps (mean 317 ps), both on placement estimates at SS.
+# buffer drives a compact group beside the lane channels.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
@@ -136,9 +35,6 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 40 \
-  -macro_clustering_size 4 \
-  -macro_clustering_max_diameter 20 \
-  -distance_between_buffers 80 \
   -repair_clock_nets \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
@@ -262,8 +158,7 @@ puts $out [format "worst setup slack (slow)   %.1f ps" [sta::worst_slack -max]]
 puts $out [format "total negative slack       %.1f ps" [sta::total_negative_slack -max]]
 puts $out [format "worst hold slack (both)    %.1f ps" [sta::worst_slack -min]]
 puts $out [format "clock buffers              %d" [llength [get_cells -hierarchical clkbuf*]]]
-puts $out [format "clock gates copied         %d" [llength $gate_copies]]
-# Register clock arrivals at SS, late, from the slice's clock pin
+# Register clock arrivals at SS, late, from the clock's edge
 set arrivals {}
 foreach inst [$block getInsts] {
   if {![string match *DF* [[$inst getMaster] getName]]} continue

@@ -28,8 +28,9 @@ foreach net [$block getNets] {
 }
 puts "clock nets without their non-default rule: $relaxed"
 
-# A few dozen gcells of overflow are left to the detailed router.
-global_route -congestion_iterations 50 -allow_congestion \
+# Overflow left after 15 rounds is left to the detailed router: run C's 50
+# rounds took 25 minutes and still ended with overflow (R38).
+global_route -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $dir/reports/10_route_congestion.rpt -verbose
 estimate_parasitics -global_routing -spef_file $dir/10_groute_estimate.spef
 # The estimates are written once for each corner, as NAME_CORNER.spef.
@@ -56,12 +57,15 @@ read_spef -corner slow $dir/10_groute_estimate_slow.spef
 read_spef -corner fast $dir/10_groute_estimate_fast.spef
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -allow_setup_violations
+# Hold is repaired only where setup allows: with -allow_setup_violations the
+# hold pass took setup from +5.6 to -279.7 ps with 5,215 buffers (R38, B2).
+# What remains is left to the ECO stage, on extracted parasitics.
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 summary $dir/reports/10_groute.txt a "repaired, before routing again"
 
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 15 -allow_congestion \
   -congestion_report_file $dir/reports/10_route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 summary $dir/reports/10_groute.txt a "routed again"
