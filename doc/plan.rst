@@ -397,12 +397,13 @@ Leaves of at most 24 registers within 40 um give about 200 leaves; an H-tree
 to them from the pin needs about eight levels, and the clock gates with
 their subtrees (up to 1,024 registers behind one gate) add two to four
 stages below the gate, which the builder balances by delay buffers ahead of
-the free registers. A gate with more than 128 registers is therefore copied,
-one copy for each group of registers that lie together, so that no gate has
-more than two levels below it; with the gates clustered in fours the
-registers see the clock 277.7 to 368.9 ps after the edge on placement
-estimates, mean 317.2 ps, against 323.3 to 414.3 ps in R37 (R38). These
-figures include the SDC's driving cell at the pin, about 44 ps. The clock-tree database of R33 gives its registers
+the free registers. Copying every gate with more than 128 registers, one
+copy for each group of registers that lie together, and clustering the gates
+in fours brought the registers to 277.7 to 368.9 ps after the edge on
+placement estimates (mean 317.2 ps), against 323.3 to 414.3 ps in R37, the
+SDC's driving cell at the pin included (about 44 ps). At global routing the
+same tree needed 5,215 hold buffers and left 116.3 ns of negative slack, so
+the copies were taken out again and the slice keeps R37's tree (R38). The clock-tree database of R33 gives its registers
 255.6 to 353.0 ps after the pin, mean 301.5 ps; R28's routed slice, with an
 LVT tree, gave 188.2 to 304.4 ps, mean 237.5 ps. Both exceed the budget of
 250 ps at the late end and the 30 ps spread by about 70 ps.
