@@ -19,18 +19,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 pairs at the lane channels' row ends (plan.tcl), M6 at half the platform
-# pitch. The M6 straps cost no M5 tracks, and they halve the M5 run from each
-# stack to its M5-M6 via.
-set block [ord::get_db_block]
-set core_x0 [plan_um [[$block getCoreArea] xMin]]
-set core_x1 [plan_um [[$block getCoreArea] xMax]]
-set gap [[odb::dbDoubleProperty_find $block slice_column_gap] getValue]
-# The offset places a pair by its first strap's centre line.
-foreach x [plan_m5_pairs $core_x0 $core_x1 $gap] {
-  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -offset [format %.3f [expr {$x - $core_x0 + 0.06}]] -pitch $plan_m5_pitch -number_of_straps 1
-}
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $plan_m5_pitch -offset $plan_m5_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -37,13 +37,10 @@ proc lane_x {bit} {
 set m5_offset 0.012
 set m5_pitch 0.048
 set slots {}
-set pairs [plan_m5_pairs $core_x0 [plan_um [[$block getCoreArea] xMax]] $gap]
 for {set x [expr {$m5_offset + 2 * $m5_pitch}]} {$x < $die_w - 0.2} {set x [expr {$x + 2 * $m5_pitch}]} {
-  set clear 1
-  foreach pair $pairs {
-    if {$x > $pair - 0.1 && $x < $pair + $plan_m5_span + 0.1} { set clear 0 }
-  }
-  if {$clear} { lappend slots $x }
+  set phase [expr {fmod($x - $core_x0 - $plan_m5_offset + 0.1, $plan_m5_pitch)}]
+  if {$phase < 0} { set phase [expr {$phase + $plan_m5_pitch}] }
+  if {$phase > $plan_m5_span + 0.2} { lappend slots $x }
 }
 set count(south) 0
 set count(north) 0

@@ -54,41 +54,15 @@ proc plan_macro_row {x0 gap} {
   return $row
 }
 
-# M5 power straps (pdn.tcl): VDD and VSS pairs, a pair spans this width. Pins
-# keep clear of them. R28's worst drop (0.82%) and the 1.18% on the R37
-# outline sit at the ends of the lane channels' rows, where the clock tree
-# puts its BUFx12f buffers up to 5.3 um of rail from the only strap pair.
-# Half the pitch (R33) took the M5 tracks that the channels' vertical wiring
-# needs (361 router violations in one channel), so each channel keeps two
-# pairs and has them at the ends of its rows, where the rails need them.
+# M5 power straps (pdn.tcl): VDD and VSS pairs from this offset, every pitch; a
+# pair spans this width. Pins keep clear of them. At the platform's 5.4 um a
+# lane channel's rows (7.8 um between the macro halos) have one strap pair,
+# and their ends run up to 5.3 um of rail from it, which gave R28's worst
+# drop (0.82%, a clock buffer at a channel's east end). Half that pitch (R33)
+# took the M5 tracks that the channels' vertical wiring needs: the router
+# kept 361 violations, all in one lane channel (x = 140 to 180 um), and setup
+# fell to -377.5 ps on the routes. The pitch is 5.4 again until the channels'
+# drop is fixed without M5 tracks.
 set plan_m5_offset 0.300
 set plan_m5_pitch  5.4
 set plan_m5_span   [expr {0.12 + 0.072 + 0.12}]
-set plan_m5_inset  0.108   ;# channel pairs stand two sites in from the row ends
-
-# Left edges of the strap pairs: one at each end of a lane channel's rows,
-# three over each bank, and the platform pitch in the columns east of the row.
-proc plan_m5_pairs {x0 x1 gap} {
-  global plan_halo plan_site plan_m5_offset plan_m5_pitch plan_m5_span plan_m5_inset
-  set w [plan_um [[plan_master fakeram_256x128] getWidth]]
-  set row [plan_macro_row $x0 $gap]
-  set pairs {}
-  for {set k 0} {$k < 4} {incr k} {
-    lassign [dict get $row $k] bank0_x bank1_x
-    foreach bank_x [list $bank0_x $bank1_x] {
-      for {set i 0} {$i < 3} {incr i} {
-        lappend pairs [expr {$bank_x + (2 * $i + 1) * $w / 6.0 - $plan_m5_span / 2}]
-      }
-    }
-    lappend pairs [expr {[plan_snap_up [expr {$bank0_x + $w + $plan_halo}] $plan_site] + $plan_m5_inset}]
-    lappend pairs [expr {[plan_snap_down [expr {$bank1_x - $plan_halo}] $plan_site] - $plan_m5_inset - $plan_m5_span}]
-    if {$k == 1 && $gap > $plan_m5_pitch} {
-      set end [plan_snap_up [expr {$bank1_x + $w}] $plan_site]
-      for {set x [expr {$end + $plan_halo}]} {$x < $end + $gap - $plan_halo - $plan_m5_span} {set x [expr {$x + $plan_m5_pitch}]} { lappend pairs $x }
-    }
-  }
-  set x [expr {$x0 + $plan_m5_offset - 0.06}]
-  while {$x < [dict get $row end] + $plan_halo + $plan_m5_inset} { set x [expr {$x + $plan_m5_pitch}] }
-  for {} {$x < $x1 - $plan_m5_span} {set x [expr {$x + $plan_m5_pitch}]} { lappend pairs $x }
-  return [lsort -real $pairs]
-}
