@@ -529,19 +529,19 @@ M4 supply pins from M5.
 Level   Layer    Width (um) Pitch (um) Nets
 ======= ======== ========== ========== ========================================
 Slice   M1, M2   0.018      0.54       ``VDD``, ``VSS`` rails
-Slice   M5       0.12       see below  ``VDD``, ``VSS`` pair
-Slice   M6       0.288      2.7        ``VDD``, ``VSS`` pair, supply pins
+Slice   M5       0.12       5.4        ``VDD``, ``VSS`` pair
+Slice   M6       0.288      5.4        ``VDD``, ``VSS`` pair, supply pins
 Top     M7       0.544      6.4        ``VDD``, ``VSS``, ``VDD_SW``
 Top     M8, M9   1.6        8.0        ``VDD``, ``VSS``, ``VDD_SW``
 ======= ======== ========== ========== ========================================
 
-The slice's M5 pairs are not periodic. Each lane channel has two pairs, two
-sites in from the ends of its rows, where the SRAM clock buffers stand; each
-bank has three, at a sixth, a half and five sixths of its width; the columns
-east of the macro row keep a 5.4 um pitch. At 5.4 um everywhere, the channel
-rows' ends were up to 5.3 um of rail from their only pair, and the rails
-carried 65 to 75% of the slice's worst drop (R38). Half that pitch everywhere
-took the channels' M5 tracks and did not route (R33).
+At the 5.4 um pitch the lane channels' rows have one M5 pair of each net, and
+their ends, where the SRAM clock buffers stand, lie up to 5.3 um of rail
+from it. The rails carry 65 to 75% of the slice's worst drop (R38). Half the
+pitch everywhere took the channels' M5 tracks and did not route (R33). Pairs
+at the channel rows' ends with M6 at 2.7 um read 0.36% and 0.39% when built
+on R37's routes, but with them the legaliser failed at global routing beside
+the SRAM write registers (R38), so the grid stays as listed.
 
 The three mesh nets are evenly spaced in each pitch. ``VDD_SW`` is then cut
 back to the span of slices 2 and 3, so over those slices the mesh keeps
