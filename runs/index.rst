@@ -54,14 +54,16 @@ R34 897e554 top   clock trial  -353.7   -7,451   -196 \-       \-     \-
 R35 83192cc top   global route -260.3   -103,658 -152 1,279    \-     \-
 R36 bd40bad top   mutants      \-       \-       \-   \-       \-     \-
 R37 c2d6e47 slice detail route -566.6   -80,362  -89  0        1      4,648
+R38 e6da8e7 slice global route -274.9   -7,919   +5.0 0        \-     \-
+R39 2001534 top   global route -817.0   -53,324  -98  246      \-     \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
-Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35 and R37, whose
+Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35, R37, R38 and R39, whose
 figures are the global router's (R15 counts tiles over capacity; R23 is
 after five rounds, when it was stopped). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
 was stopped in its second iteration, and R16 keeps its routes after two
-iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
+iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run D (R37's tree through the new global-routing stage, after its repair and legalisation, before the second route, on the variant of that stage between commits e6da8e7 and 7f786a7 that its record describes); R39's is run T2 after its second route, on early slice views. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
 that of its own cells in the south and clamp strips.
 
 2. Records
@@ -102,3 +104,5 @@ that of its own cells in the south and clamp strips.
 * R35, top clock tree and south strip, trials to global route: ``r35_top_clock_strip.rst``
 * R36, directed test for the top draw's survivors: ``r36_mutants.rst``
 * R37, slice on the goal outline with the 5.4 um grid, to detailed routing: ``r37_slice_outline.rst``
+* R38, slice clock gates, repair at global routing, ECO stage and grid: ``r38_slice_tree_eco.rst``
+* R39, top strip capacity and repair at global routing: ``r39_top_groute_repair.rst``
