@@ -198,3 +198,6 @@ Three findings follow:
   while the tree stage reads +9 ps on placement estimates. The clock nets'
   routed parasitics, not the tree's structure, move the slice's skew that
   far; the paths were not traced in this record.
+
+Run C's placement on the new grid (the same in run E), from the placement
+stage's picture, is ``img/r38_slice_placed_run_c.png``.

@@ -77,7 +77,7 @@ buffers up to 54 um from a strip.
 ``flow/top/strips.tcl`` moves each unfixed cell that lies over a slice to
 the strip edge on the side of its connections' mean, before each
 legalisation that follows a repair (placement, clock tree and global
-routing). T2 runs with it.
+routing). T2 runs with it; its placement is ``img/r39_top_placed_t2.png``.
 
 ============================== =========== =========== =========== ==========
 T2                             Setup (ps)  TNS (ns)    Hold (ps)   Slew pins
