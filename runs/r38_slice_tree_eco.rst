@@ -57,8 +57,21 @@ mode (placement estimates for the edited nets over the extraction, so no
 repair move calls the router), removes the edited nets' wires, and runs
 ``global_route`` with no layer derated, ten rounds, overflow allowed and no
 timing-driven weighting (whose slack updates took most of A3's first try).
-Buffer removal is allowed again. ECO A3 is this stage on R37's routes; see
-section 6.
+Buffer removal is allowed again.
+
+ECO A3 is this stage on R37's routes, at four threads. Its repair gave the
+figures above, 5,036 nets lost their wires (3,056 of them neighbours'), and
+the plain global route took a few minutes with overflow left to the
+detailed router. The detailed router read 25,979 violations after its first
+iteration and 2,373 after its second, and then stopped in its third with
+DRT-1231 ("Pin u_read.lane_partial[66]$_SDFF_PP0_/D does not have access
+point"), 95 minutes after the start and with 13.4 GB in use. The stage's
+retry loop did not catch it, because the error that Tcl receives holds only
+the message's code. The loop now reads the pin names from the stage's log,
+destroys their nets' wires and routes again; that path has not yet run. The
+detailed route of an ECO takes about as long as the slice's whole route
+(R37: 89 minutes at eight threads), since its first iteration visits every
+region of the die.
 
 3. Clock gates
 ==============
@@ -201,3 +214,29 @@ Three findings follow:
 
 Run C's placement on the new grid (the same in run E), from the placement
 stage's picture, is ``img/r38_slice_placed_run_c.png``.
+
+7. Run F: the committed flow on R37's grid
+==========================================
+
+Run F is the slice flow at commit deea72c (R37's grid and tree, BUFx6f at
+the SRAM clock pins, the new global-routing stage with hold repaired only
+where setup allows, 15 rounds) from R37's placement, at eight threads.
+
+=================================== =========== =========== =========== ==========
+Run F, global routing               Setup (ps)  TNS (ns)    Hold (ps)   Slew pins
+=================================== =========== =========== =========== ==========
+routed                              -604.4      -156.6      -148.9      1,048
+repaired and legalised              +6.4        0.0         -17.2       42
+routed again                        -446.7      -302.0      -118.8      553
+=================================== =========== =========== =========== ==========
+
+Both routes ended with no overflow. A fresh session that routed the stage's
+database again read -480.1 ps and -329.7 ns, so the last line is not an
+effect of the SPEF read over placement estimates. Its worst path,
+``u_regs.limit_write_value[4]`` to ``u_select.credit_count[34]``, runs
+through an INVx2 driving 70.4 fF (276.5 ps of slew) and a BUFx2 whose
+input wire takes 452.5 ps: nets that the repair judged on placement
+estimates are routed much longer than their Steiner trees on this outline.
+The repair therefore gains little on routes that are not yet drawn, and the
+ECO stage on the extracted routes has to do the work, as ECO A's repair
+showed on R37 (section 2).

@@ -229,17 +229,29 @@ global_route -congestion_iterations 10 -allow_congestion -critical_nets_percenta
 
 # ---- Detailed route and fill -------------------------------------------------
 # A pin that still has no access point stops the router (DRT-1231): its net
-# loses its wires and the route runs again, at most three times.
+# loses its wires and the route runs again, at most three times. The error
+# that Tcl sees holds only the message's code (R38), so the pin's name is
+# read from the stage's log, which the make recipe writes.
+set log_file $dir/logs/12_eco.log
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/12_eco_drc.rpt -verbose 1} message]} break
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
-    error $message
+  set pins {}
+  if {[string match *DRT-1231* $message] && [file exists $log_file]} {
+    set log [open $log_file]
+    foreach line [split [read $log] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} { lappend pins $pin }
+    }
+    close $log
   }
-  set iterm [$block findITerm [string map {\\ {}} $pin]]
-  if {$iterm eq "NULL"} { error "DRT-1231 on $pin, which the database does not hold" }
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts "route attempt $attempt stopped at $pin: its net is routed again"
+  if {$attempt == 3 || [llength $pins] == 0} { error $message }
+  foreach pin [lsort -unique $pins] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
+    if {$iterm eq "NULL"} { error "DRT-1231 on $pin, which the database does not hold" }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts "route attempt $attempt stopped at $pin: its net is routed again"
+  }
   global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0
 }
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
