@@ -240,3 +240,24 @@ estimates are routed much longer than their Steiner trees on this outline.
 The repair therefore gains little on routes that are not yet drawn, and the
 ECO stage on the extracted routes has to do the work, as ECO A's repair
 showed on R37 (section 2).
+
+8. Clock wires at global routing
+================================
+
+Run F's database at global routing, timed once on placement estimates and
+once on the routes in the same session, reads hold -0.1 ps and -171.5 ps
+at FF. The worst hold path on the routes, ``u_select.credit_count[50]`` to
+``u_select.credit_count[53]`` (a scan input), has 234.4 ps of wire on its
+capture clock's last net, ``clknet_3_1_0_u_select.credit_clk``, which
+drives six registers spread over 72 um (x = 113.9 to 185.8 um) on either
+side of an SRAM and is routed with 57 M2 and 54 M3 guides; the leaf above
+the credit gate takes 118.9 to 133.6 ps more. R37's detailed routes had the
+same net at 352 um of wire for a 93.5 um bounding box, 119 um of it on M2
+and M3. The tree builder estimates such nets as Steiner trees over the
+macros on M5's resistance, while the router takes them around the SRAMs on
+the low layers. The slice's skew on routes therefore comes from the gated
+subtrees' last nets that span an SRAM, which the sink clustering of the
+main tree does not bound, and the hold and setup misses at global routing
+and after extraction follow from it. Not tried yet: the tree builder's
+``-obstruction_aware`` mode, and clustering the gated subtrees' registers
+within a lane.
