@@ -258,6 +258,10 @@ macros on M5's resistance, while the router takes them around the SRAMs on
 the low layers. The slice's skew on routes therefore comes from the gated
 subtrees' last nets that span an SRAM, which the sink clustering of the
 main tree does not bound, and the hold and setup misses at global routing
-and after extraction follow from it. Not tried yet: the tree builder's
-``-obstruction_aware`` mode, and clustering the gated subtrees' registers
-within a lane.
+and after extraction follow from it.
+
+The tree builder's ``-obstruction_aware`` mode (run G, R37's placement)
+built the same tree: the same 397 buffers and register arrivals, and on a
+first global route the same -604.4 ps, -156.6 ns, -148.9 ps and 1,048 slew
+pins as run F. It is not in the flow. Not tried yet: clustering each gated
+subtree's registers within a lane, so that no last net spans an SRAM.
