@@ -54,7 +54,7 @@ R34 897e554 top   clock trial  -353.7   -7,451   -196 \-       \-     \-
 R35 83192cc top   global route -260.3   -103,658 -152 1,279    \-     \-
 R36 bd40bad top   mutants      \-       \-       \-   \-       \-     \-
 R37 c2d6e47 slice detail route -566.6   -80,362  -89  0        1      4,648
-R38 e6da8e7 slice global route -274.9   -7,919   +5.0 0        \-     \-
+R38 deea72c slice detail route -440.8   -309,977 -104 0        0      \-
 R39 2001534 top   global route -817.0   -53,324  -98  246      \-     \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
@@ -63,7 +63,7 @@ figures are the global router's (R15 counts tiles over capacity; R23 is
 after five rounds, when it was stopped). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
 was stopped in its second iteration, and R16 keeps its routes after two
-iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run D (R37's tree through the new global-routing stage, after its repair and legalisation, before the second route, on the variant of that stage between commits e6da8e7 and 7f786a7 that its record describes); R39's is run T2 after its second route, on early slice views. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
+iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run F on its extracted routes, before the ECO stage, which was not run on it; R39's is run T2 after its second route, on early slice views. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
 that of its own cells in the south and clamp strips.
 
 2. Records

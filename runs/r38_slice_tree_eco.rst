@@ -23,8 +23,12 @@ frozen copies of the repository, each in a folder of its own:
   routing (section 6).
 * Run D: R37's own clock-tree database through the new global-routing stage
   at eight threads, to tell the tree's share from the stage's.
-* Run E: run C's placement with R37's tree, through detailed routing at
-  eight threads (section 6).
+* Run E: run C's placement with R37's tree, at eight threads; it failed in
+  global routing (section 6).
+* Run F: the committed flow on R37's grid from R37's placement, through
+  detailed routing at eight threads (section 7).
+* Runs G and H: tree probes on R37's placement, each timed on a first
+  global route (section 8).
 
 2. ECO stage
 ============
@@ -241,6 +245,23 @@ The repair therefore gains little on routes that are not yet drawn, and the
 ECO stage on the extracted routes has to do the work, as ECO A's repair
 showed on R37 (section 2).
 
+Run F then routed in detail to no violations in 3,025 s (R37: 1 violation
+in 5,339 s). Timed on its extraction (``flow/slice/extract.tcl``, both
+corners):
+
+=================================== =========== =========== =========== ==========
+Extracted routes                    Setup (ps)  TNS (ns)    Hold (ps)   Slew pins
+=================================== =========== =========== =========== ==========
+R37                                 -566.6      -80.4       -88.5       1,346
+Run F                               -440.8      -310.0      -104.3      702
+=================================== =========== =========== =========== ==========
+
+Its registers see the clock 333.8 to 630.2 ps after the edge (mean 402.8
+ps), against 323.3 to 414.3 ps at its tree. The worst setup path is the
+clock-gating check of ``u_queue.u_state_gate``, through an AND4x1 that
+drives 42.7 fF with 690.9 ps of slew. The ECO stage was not run on F in
+this session, for lack of time (about 90 minutes).
+
 8. Clock wires at global routing
 ================================
 
@@ -263,5 +284,11 @@ and after extraction follow from it.
 The tree builder's ``-obstruction_aware`` mode (run G, R37's placement)
 built the same tree: the same 397 buffers and register arrivals, and on a
 first global route the same -604.4 ps, -156.6 ns, -148.9 ps and 1,048 slew
-pins as run F. It is not in the flow. Not tried yet: clustering each gated
-subtree's registers within a lane, so that no last net spans an SRAM.
+pins as run F. It is not in the flow.
+
+Run H gave every gate whose registers lie on both sides of an SRAM one copy
+for each stretch between SRAMs (62 copies), on R37's placement. Its tree
+reached the registers at 298.3 to 405.3 ps (mean 347.2), and a first global
+route read -503.8 ps, -164.4 ns, hold -138.6 ps and 1,095 slew pins, against
+run F's -604.4 ps, -156.6 ns, -148.9 ps and 1,048. The gain is too small to
+take it further without routing it; it is not in the flow.
