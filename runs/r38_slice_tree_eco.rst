@@ -234,7 +234,7 @@ repaired and legalised              +6.4        0.0         -17.2       42
 routed again                        -446.7      -302.0      -118.8      553
 =================================== =========== =========== =========== ==========
 
-Both routes ended with no overflow. A fresh session that routed the stage's
+Both routes ended with no overflow. A separate OpenROAD run that routed the stage's
 database again read -480.1 ps and -329.7 ns, so the last line is not an
 effect of the SPEF read over placement estimates. Its worst path,
 ``u_regs.limit_write_value[4]`` to ``u_select.credit_count[34]``, runs
@@ -259,14 +259,14 @@ Run F                               -440.8      -310.0      -104.3      702
 Its registers see the clock 333.8 to 630.2 ps after the edge (mean 402.8
 ps), against 323.3 to 414.3 ps at its tree. The worst setup path is the
 clock-gating check of ``u_queue.u_state_gate``, through an AND4x1 that
-drives 42.7 fF with 690.9 ps of slew. The ECO stage was not run on F in
-this session, for lack of time (about 90 minutes).
+drives 42.7 fF with 690.9 ps of slew. The ECO stage, about 90 minutes
+here, was not run on F.
 
 8. Clock wires at global routing
 ================================
 
 Run F's database at global routing, timed once on placement estimates and
-once on the routes in the same session, reads hold -0.1 ps and -171.5 ps
+once on the routes in the same OpenROAD run, reads hold -0.1 ps and -171.5 ps
 at FF. The worst hold path on the routes, ``u_select.credit_count[50]`` to
 ``u_select.credit_count[53]`` (a scan input), has 234.4 ps of wire on its
 capture clock's last net, ``clknet_3_1_0_u_select.credit_clk``, which
