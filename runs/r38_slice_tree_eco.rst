@@ -72,7 +72,7 @@ DRT-1231 ("Pin u_read.lane_partial[66]$_SDFF_PP0_/D does not have access
 point"), 95 minutes after the start and with 13.4 GB in use. The stage's
 retry loop did not catch it, because the error that Tcl receives holds only
 the message's code. The loop now reads the pin names from the stage's log,
-destroys their nets' wires and routes again; that path has not yet run. The
+destroys their nets' wires and routes again (section 9). The
 detailed route of an ECO takes about as long as the slice's whole route
 (R37: 89 minutes at eight threads), since its first iteration visits every
 region of the die.
@@ -259,8 +259,8 @@ Run F                               -440.8      -310.0      -104.3      702
 Its registers see the clock 333.8 to 630.2 ps after the edge (mean 402.8
 ps), against 323.3 to 414.3 ps at its tree. The worst setup path is the
 clock-gating check of ``u_queue.u_state_gate``, through an AND4x1 that
-drives 42.7 fF with 690.9 ps of slew. The ECO stage, about 90 minutes
-here, was not run on F.
+drives 42.7 fF with 690.9 ps of slew. Section 9 gives the ECO stage on
+these routes.
 
 8. Clock wires at global routing
 ================================
@@ -292,3 +292,26 @@ reached the registers at 298.3 to 405.3 ps (mean 347.2), and a first global
 route read -503.8 ps, -164.4 ns, hold -138.6 ps and 1,095 slew pins, against
 run F's -604.4 ps, -156.6 ns, -148.9 ps and 1,048. The gain is too small to
 take it further without routing it; it is not in the flow.
+
+9. ECO stage on run F
+=====================
+
+The ECO stage ran on run F's routes at commit 3716441's ``eco.tcl``, at 14
+threads (the machine was otherwise idle).
+
+=================================== =========== =========== =========== ==========
+ECO on run F                        Setup (ps)  TNS (ns)    Hold (ps)   Slew pins
+=================================== =========== =========== =========== ==========
+extracted, before repair            -440.8      -310.0      -104.3      702
+repaired, before legalisation       +0.8        0.0         +10.0       40
+=================================== =========== =========== =========== ==========
+
+The repair inserted 132 buffers for slew, 7 for setup and 364 for hold, and
+resized 76 cells; 5,707 nets lost their wires (3,276 of them neighbours').
+The repaired figures rest on placement estimates for every edited net, so
+they are optimistic wherever the router takes a net around an SRAM. The
+detailed router went from 1,962 violations after its second iteration into
+DRT-1231 on ``u_ingress.write_data[72]$_DFF_P_/SE`` in its third. The retry
+loop read the pin from the log, removed that net's wires, routed globally
+again and started the detailed route afresh (24,106 violations after its
+first iteration, 2,709 after its third).
