@@ -315,3 +315,23 @@ DRT-1231 on ``u_ingress.write_data[72]$_DFF_P_/SE`` in its third. The retry
 loop read the pin from the log, removed that net's wires, routed globally
 again and started the detailed route afresh (24,106 violations after its
 first iteration, 2,709 after its third).
+
+The second detailed route then stalled at 1,530 violations (561 end-of-line
+keep-outs, 394 shorts, 221 metal spacings, 198 cut spacings) and ran out
+its 64 iterations with no change. The stage took 66 minutes in all. Timed
+on its own extraction:
+
+=================================== =========== =========== =========== ==========
+ECO on run F                        Setup (ps)  TNS (ns)    Hold (ps)   Slew pins
+=================================== =========== =========== =========== ==========
+routed and extracted again          -85.5       -1.4        -5.8        65
+=================================== =========== =========== =========== ==========
+
+On the extracted routes the repair therefore holds: setup from -440.8 to
+-85.5 ps and hold from -104.3 to -5.8 ps. The routes are not clean, so the
+result cannot go to sign-off. The restart after DRT-1231 routed from a
+database that the failed route had left half edited, and its first
+iteration read 24,106 violations; the stall is taken to follow from that,
+but it was not analysed. Both ECO runs met DRT-1231 on a pin that lost its
+access beside an edited cell, which the same-row neighbour rule did not
+cover.
