@@ -10,7 +10,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 Since then: the slice on the outline that the locked limits give as the goal, with its M5 straps at half pitch for IR, kept 361 router violations in one lane channel and fell to -377.5 ps of routed setup, and its ECO stage stopped (R33); with the pitch back at 5.4 um it routes to one violation but reads -566.6 ps on its extracted routes, mostly clock skew inside the slice and long wires, and the ECO stage stops the same way (R37), so R28 stays the slice of record. Trials of the top's clock stage and south strip to global routing (R34, R35, on early slice views) found why the top's registers are clocked about 500 ps after the pin and its SRAMs up to 822.8 ps, fixed the SRAM and far-register feeds (hold after repair from -115.0 to +7.7 ps) and moved each table's SRAMs beside the logic that reads them and off the strip's buses, which cut the global router's overflow from 10,106 to 1,279; no layout of either level was routed on the new flow. The top draw's mutant score reaches 26 of 30 (R36).
 
-Latest runs (R38, R39): the slice's ECO stage no longer uses the incremental global router, which stopped it with GRT-0703 and then ran for over an hour without ending. On the goal outline the slice flow now routes to no violations (R38, run F), and reads -440.8 ps on its extraction before the ECO stage, most of it clock skew from gated subtrees' last nets that the router takes around an SRAM. Copies of the slice's large clock gates took its latest register from 414.3 to 368.9 ps at the tree, but cost 5,215 hold buffers at global routing and were taken out. Strap pairs at the lane channels' row ends would bring the slice's drop to 0.36% and 0.39% on R37's routes, but with them the legaliser failed at global routing, so the grid is unchanged and the IR miss stays open. At the top, M6 and M7 derated by 0.1 cut the global router's overflow from 1,279 to 291, and a repair after global routing reached -257.8 ps before the second route, which read -817.0 ps again on scan links and clamp paths that cross slice 3 below M7.
+Latest runs (R38, R39): the slice's ECO stage no longer uses the incremental global router, which stopped it with GRT-0703 and then ran for over an hour without ending. On the goal outline the slice flow now routes to no violations (R38, run F), and reads -440.8 ps on its extraction before the ECO stage, most of it clock skew from gated subtrees' last nets that the router takes around an SRAM. Its ECO stage brings that to -85.5 ps and hold to -5.8 ps, but leaves 1,530 router violations, so it is not yet a result for sign-off. Copies of the slice's large clock gates took its latest register from 414.3 to 368.9 ps at the tree, but cost 5,215 hold buffers at global routing and were taken out. Strap pairs at the lane channels' row ends would bring the slice's drop to 0.36% and 0.39% on R37's routes, but with them the legaliser failed at global routing, so the grid is unchanged and the IR miss stays open. At the top, M6 and M7 derated by 0.1 cut the global router's overflow from 1,279 to 291, and a repair after global routing reached -257.8 ps before the second route, which read -817.0 ps again on scan links and clamp paths that cross slice 3 below M7.
 
 ## Targets and results
 
