@@ -60,6 +60,88 @@ foreach inst [$block getInsts] {
   lappend domain_flops($port) [list {*}[scan_centre $inst] $inst]
 }
 
+# ---- Order of a chain ------------------------------------------------------------
+# Only M7, which runs north-south, crosses a slice, and no buffer can stand
+# over one: a link between the strips that also runs east-west over a slice
+# has no layer there. One such scan link held 180 of the 291 overflow of
+# R39's G1. Each chain therefore visits its flops in the strip above the
+# slices (the north clamp enable copies) as one run, east to west: it goes up
+# at the gap between the slices (or the die edge) nearest their east end,
+# after the south flops east of that gap, and comes down at their west end to
+# the remaining south flops. The south flops are visited in a snake of 20 um
+# columns, so that consecutive flops stand close together: sorted by y
+# alone within each half chain, as before, they were up to half the run's
+# width apart (36.6 mm of links on chain 0 of R39's placement, 14.7 mm in
+# the snake).
+set scan_slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mcr_slice"} {
+    set box [$inst getBBox]
+    lappend scan_slices [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+if {[llength $scan_slices] == 0} { error "scan stitching found no slice instance" }
+set scan_slices [lsort -integer -index 0 $scan_slices]
+set scan_band_middle [expr {([lindex $scan_slices 0 2] + [lindex $scan_slices 0 3]) / 2}]
+# Centres of the gaps beside and between the slices, where the strips meet
+set scan_gaps {}
+set edge [[$block getDieArea] xMin]
+foreach slice $scan_slices {
+  lappend scan_gaps [expr {($edge + [lindex $slice 0]) / 2}]
+  set edge [lindex $slice 1]
+}
+lappend scan_gaps [expr {($edge + [[$block getDieArea] xMax]) / 2}]
+
+# Flops {x y inst} in columns of 20 um, taken east-going or west-going. The
+# first column goes up (north) when first_up is 1, and the columns alternate.
+proc scan_snake {flops direction first_up} {
+  if {[llength $flops] == 0} { return {} }
+  set width [ord::microns_to_dbu 20]
+  set columns [dict create]
+  foreach flop $flops { dict lappend columns [expr {[lindex $flop 0] / $width}] $flop }
+  set keys [lsort -integer [dict keys $columns]]
+  if {$direction eq "west"} { set keys [lreverse $keys] }
+  set order {}
+  set up $first_up
+  foreach key $keys {
+    set column [lsort -integer -index 1 [dict get $columns $key]]
+    if {!$up} { set column [lreverse $column] }
+    lappend order {*}$column
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
+# The scan ports stand at the die's east edge beside the south strip.
+proc scan_order {run} {
+  global scan_band_middle scan_gaps
+  set south {}
+  set north {}
+  foreach flop $run {
+    if {[lindex $flop 1] > $scan_band_middle} { lappend north $flop } else { lappend south $flop }
+  }
+  if {[llength $north] == 0} {
+    set sequence [scan_snake $south east 1]
+  } else {
+    set north [lsort -integer -decreasing -index 0 $north]
+    set north_east [lindex $north 0 0]
+    set gap [lindex $scan_gaps 0]
+    foreach candidate $scan_gaps {
+      if {abs($candidate - $north_east) < abs($gap - $north_east)} { set gap $candidate }
+    }
+    set east {}
+    set rest {}
+    foreach flop $south {
+      if {[lindex $flop 0] >= $gap} { lappend east $flop } else { lappend rest $flop }
+    }
+    # West-going, the east part's last column must go up: its first goes
+    # up when the column count is odd.
+    set east_columns [llength [lsort -unique [lmap flop $east {expr {[lindex $flop 0] / [ord::microns_to_dbu 20]}}]]]
+    set sequence [concat [scan_snake $east west [expr {$east_columns % 2}]] $north [scan_snake $rest east 0]]
+  }
+  return [lmap flop $sequence {lindex $flop 2}]
+}
+
 # ---- Runs ---------------------------------------------------------------------------
 # Each run: list of flops. clk flops sorted west to east and cut into four.
 set runs {}
@@ -85,13 +167,7 @@ for {set i 0} {$i < 5} {incr i} {
   set run [lindex $runs $i]
   if {[llength $run] == 0} { error "scan chain $i has no flops" }
 
-  # West half south to north, east half back
-  set half [expr {[llength $run] / 2}]
-  set west [lsort -integer -increasing -index 1 [lrange $run 0 [expr {$half - 1}]]]
-  set east [lsort -integer -decreasing -index 1 [lrange $run $half end]]
-  set order {}
-  foreach item [concat $west $east] { lappend order [lindex $item 2] }
-
+  set order [scan_order $run]
   # The last flop drives the port: not a synchronizer's first stage
   for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
     set inst [lindex $order $k]
