@@ -3,15 +3,18 @@
 # ============================================================================
 
 # Stage 12 of the slice flow: reads the routed database and its extraction, repairs
-# setup, hold, slew and far clock sinks, routes the edited nets again and
-# extracts once more to report the result. ECO_DIR sends the output elsewhere.
+# setup, hold, slew and far clock sinks, routes the whole slice again on its guides and
+# extracts once more to report the result. ECO_DIR sends the output elsewhere,
+# ECO_LOG names the log that the caller writes.
 set here [file dirname [info script]]
 set dir $::env(SLICE_DIR)
 set out [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : $dir}]
+# ECO_SOURCE names another routed database to start from (a second round).
+set source_db [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "$dir/11_route.odb"}]
 set reports $out/reports
 file mkdir $reports
 
-read_db $dir/11_route.odb
+read_db $source_db
 source $here/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
@@ -227,12 +230,30 @@ set_global_routing_layer_adjustment M2-M6 0.0
 global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0 \
   -congestion_report_file $reports/12_eco_congestion.rpt
 
+# ---- Every wire off, guides kept -----------------------------------------------
+# On the half-edited routes the detailed router stopped with DRT-1231 on
+# untouched nets beside edited cells, twice (R38: ECO A3 and run F), and
+# after the retry run F's route stalled at 1,530 violations. Every signal
+# wire is therefore removed, and the detailed router routes the whole slice
+# again on the guides: the global router's new guides for the edited nets,
+# the stored ones for the rest, so untouched nets follow their old paths.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+}
+puts "wires removed before the detailed route: $unwired"
+
 # ---- Detailed route and fill -------------------------------------------------
 # A pin that still has no access point stops the router (DRT-1231): its net
 # loses its wires and the route runs again, at most three times. The error
 # that Tcl sees holds only the message's code (R38), so the pin's name is
 # read from the stage's log, which the make recipe writes.
-set log_file $dir/logs/12_eco.log
+set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$dir/logs/12_eco.log"}]
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $reports/12_eco_drc.rpt -verbose 1} message]} break
   set pins {}

@@ -15,7 +15,16 @@ set block [ord::get_db_block]
 # M5 and M6 pass over the SRAMs; M2 to M4 carry the channel fan-out.
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3-M6 0.2
+set_global_routing_layer_adjustment M3-M5 0.2
+# Over the SRAMs, which block M1 to M4, M6 is the only layer that runs
+# east-west. Derated by 0.2 it filled there, and the clock nets between the
+# lane channels went round the SRAMs through the bands: clknet_1_1__leaf_clk
+# took 150 um of M4 and 195 um of M5 guides for a 69 x 49 um box, 115.7 ps
+# of wire, and the registers' clocks spread from 341.4 to 646.0 ps at the
+# first route (R40, run J). With M6 not derated the same nets cross on M6,
+# the spread is 346.6 to 488.6 ps and the first route reads -159.3 ps in
+# place of -580.4 ps, with no overflow.
+set_global_routing_layer_adjustment M6 0.0
 # The clock nets lose the tree builder's double-spacing rule. With overflow
 # left after the rounds, the router drops such a rule from one net at a time
 # and runs all its rounds again (R38).
