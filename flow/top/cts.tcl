@@ -641,8 +641,12 @@ write_db $top_dir/8_cts_tree.odb
 # ---- Repair -------------------------------------------------------------------
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # About 2,000 scan-shift and 1,300 functional endpoints miss hold after the
-# tree, more than the default buffer allowance (RSZ-0060 at 9,556).
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+# tree, more than the default buffer allowance (RSZ-0060 at 9,556). Hold is
+# repaired only where setup allows: allowed to break setup, the repair put
+# the scan link's hold buffers on the launching register's output, which the
+# functional path shares (u_ingress.slot_cards[56] to bc_cards[3]: eight
+# buffers, -252.6 ps at global routing in R40's run U1).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 repair_design
 source flow/top/strips.tcl
 move_off_slices

@@ -56,7 +56,8 @@ read_spef -corner slow $top_dir/9_groute_estimate_slow.spef
 read_spef -corner fast $top_dir/9_groute_estimate_fast.spef
 repair_design
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent 40
+# Hold only where setup allows, as after the tree (cts.tcl).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 source flow/top/strips.tcl
 move_off_slices
 detailed_placement -max_displacement {1000 250}
