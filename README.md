@@ -10,7 +10,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 Since then: the slice on the outline that the locked limits give as the goal, with its M5 straps at half pitch for IR, kept 361 router violations in one lane channel and fell to -377.5 ps of routed setup, and its ECO stage stopped (R33); with the pitch back at 5.4 um it routes to one violation but reads -566.6 ps on its extracted routes, mostly clock skew inside the slice and long wires, and the ECO stage stops the same way (R37), so R28 stays the slice of record. Trials of the top's clock stage and south strip to global routing (R34, R35, on early slice views) found why the top's registers are clocked about 500 ps after the pin and its SRAMs up to 822.8 ps, fixed the SRAM and far-register feeds (hold after repair from -115.0 to +7.7 ps) and moved each table's SRAMs beside the logic that reads them and off the strip's buses, which cut the global router's overflow from 10,106 to 1,279; no layout of either level was routed on the new flow. The top draw's mutant score reaches 26 of 30 (R36).
 
-Latest runs (R38, R39): the slice's ECO stage no longer uses the incremental global router, which stopped it with GRT-0703 and then ran for over an hour without ending. On the goal outline the slice flow now routes to no violations (R38, run F), and reads -440.8 ps on its extraction before the ECO stage, most of it clock skew from gated subtrees' last nets that the router takes around an SRAM. Its ECO stage brings that to -85.5 ps and hold to -5.8 ps, but leaves 1,530 router violations, so it is not yet a result for sign-off. Copies of the slice's large clock gates took its latest register from 414.3 to 368.9 ps at the tree, but cost 5,215 hold buffers at global routing and were taken out. Strap pairs at the lane channels' row ends would bring the slice's drop to 0.36% and 0.39% on R37's routes, but with them the legaliser failed at global routing, so the grid is unchanged and the IR miss stays open. At the top, M6 and M7 derated by 0.1 cut the global router's overflow from 1,279 to 291, and a repair after global routing reached -257.8 ps before the second route, which read -817.0 ps again on scan links and clamp paths that cross slice 3 below M7.
+Latest runs (R40): in the slice's global routing M6 is no longer derated. Over the SRAMs, which block M1 to M4, it is the only east-west layer, and derated it filled, so that clock nets between lane channels went round the SRAMs through the bands; the first global route of the same tree went from -594.6 to -169.3 ps. The ECO stage now removes every wire after its repair and routes the whole slice again on the kept guides, where the incremental route had stalled. Run M, the committed flow on the goal outline (20,725.6 um2), routes with no violations and, after one ECO round, its whole sign-off run reads SIGNOFF OPEN with 24 checks passed, DRC, LVS, routing, gate-level simulation and mutants among them: setup -107.4 ps on 152 endpoints, hold -23.6 ps, 99 slew pins, IR 1.07% (VDD) and 1.01% (VSS), clock slew 174.2 ps at TT and port registers up to 122.4 ps from the mean (R40, 3b83b56). The rest of its timing miss is skew between the gated and free clock trees on routes (registers clocked 329.3 to 510.0 ps). At the top, the scan chains are stitched in 20 um columns with the north flops as one run (the links of each chain from 32.9 to 51.0 mm down to 14.4 to 14.8 mm on the same placement), and repair buffers whose loads all lie in a clamp fence join it; with hold repaired only where setup allows, the second global route reads -210.2 ps (was -817.0 ps) with no overflow, and the top routes in detail with no violation for the first time (13,410 to 0 in seven iterations); the sign-off routing check passes its rule items on it (R40, run U2, 819dd28, on early slice views). Its GDS, DRC, LVS and timing were not run.
 
 ## Targets and results
 
@@ -18,7 +18,7 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz | WNS -83.3 ps at SS on 57 of 10,552 endpoints, on routes with no violations | R28, f49ad7f |
+| Core clock, slice | 1.0 GHz | WNS -107.4 ps at SS on 152 of 10,552 endpoints on the goal outline, routed clean, after one ECO round (R40); -83.3 ps on 57 endpoints on the larger outline of R28 | R40, 3b83b56; R28, f49ad7f |
 | Core clock, top | 1.0 GHz | WNS -397.9 ps at SS on 317 endpoints, TNS -37.1 ns, routed with no repair after the clock trees (configuration read data from slice 0); output setup -690.8 ps (clamp enable copies to `scan_out_slice3`); flat -622.6 ps on 757 endpoints | R31 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
@@ -28,15 +28,15 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 | Slice utilization | 54% at RTL freeze | 53.8% placed, 56.6% routed (R28 outline); 52.1% placed on the 54% outline | R26, R31, R33 |
 | SLVT share | 32% of cells at most | 10.7% (slice), 1.6% (top), 8.0% over the chip, routed | R31 |
 | Static IR drop, top share | 2.0% | VDD 1.54%, VDD_SW 1.74%, VSS 1.38% on the routed top, each slice drawing its own run's 38.95 mW; clamp strip 1.19% (VDD) and 1.36% (VSS) | R31 |
-| Static IR drop, slice share | 0.4% | VDD 0.82%, VSS 0.70% at the workload's 39.0 mW | R28, f49ad7f |
+| Static IR drop, slice share | 0.4% | VDD 1.07%, VSS 1.01% at the workload's 40.5 mW on the goal outline (R40); VDD 0.82%, VSS 0.70% at 39.0 mW on R28's outline | R40, 3b83b56; R28, f49ad7f |
 | Insertion delay | 600 ps at most | 954.6 ps from the `clk` pin to a slice SRAM, flat with extracted parasitics; the slice clock pins arrive 370 to 546 ps after the pin | R31 |
 | Clock skew | 100 ps at most | 483.4 ps, 533.8 ps with OCV, flat; 88.6 ps inside each slice, whose port registers are within 50 ps of the mean | R31, R28 |
-| Hold at FF | met | slice -10.7 ps on 11 scan inputs, routed (+3.8 ps after the trial ECO, R32); top -136.9 ps on 2,645 endpoints, mostly broadcast registers into the slice pins, routed | R28, R31 |
+| Hold at FF | met | slice -23.6 ps on 13 endpoints on the goal outline after one ECO round (R40); -10.7 ps on 11 scan inputs on R28's outline (+3.8 ps after the trial ECO, R32); top -136.9 ps on 2,645 endpoints, mostly broadcast registers into the slice pins, routed | R40, R28, R31 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20; the seven control survivors argued unreachable | R36, bd40bad |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
 
-What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew, which the slices' own trees (about 290 ps at SS), the unbalanced trunk (the west slices' pins 176 ps late, R31) and the spread of the top's register clocks (471 to 939 ps after the pin) set; the clamp enable copies of slice 3, whose registers are clocked late and drive up to 58.5 fF to the clamp gates; timing at the top, which is not repaired after global routing (R30); and the top's 407 kept router violations in two spots of the south strip (R30).
+What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew, which the slices' own trees (about 290 ps at SS), the unbalanced trunk (the west slices' pins 176 ps late, R31) and the spread of the top's register clocks (471 to 939 ps after the pin) set; the clamp enable copies of slice 3, whose registers are clocked late and drive up to 58.5 fF to the clamp gates; timing at the top, repaired after global routing since R39, where the receive clock gate's check from `frx_valid` (-210.2 ps) and the egress bitmap registers still miss at the second global route (R40); the top's 407 kept router violations of R30 are gone on the new flow, whose top routes clean on early slice views (R40), but its DRC, LVS and timing have not been run on it.
 
 ## RTL freeze
 
