@@ -208,7 +208,9 @@ fence of the clamps; repair buffers do not join it, so the legaliser put
 them in the gaps between the slices and, once those filled, in the south
 strip. ``flow/top/strips.tcl`` now adds each buffer or inverter outside any
 group to a clamp fence when every load that it drives, directly or through
-such buffers, belongs to that fence (44 at placement, 3 more later in U1).
+such buffers, belongs to that fence: in U1, 44 and 3 buffers at the
+placement stage's two legalisations, 3 after the tree and 10 after the
+global routes' repair.
 
 The scan stitching sorted each chain's west half by y and its east half back,
 so that consecutive flops stood up to half the run's width apart, and the
