@@ -669,7 +669,10 @@ isolation register are always-on top logic on the top's core chains. The
 chains of slices 2 and 3 leave through the north clamps, which ``test_mode``
 holds open. Scan is inserted after the floorplan and stitched by location
 after global placement, with chains of one level balanced in length (586 to
-587 flops in each slice chain, R03).
+587 flops in each slice chain, R03). At the top each chain visits its south
+flops in a snake of 20 um columns and the north clamp enable copies as one
+run, which it enters and leaves near a gap between the slices, so that no
+link runs east-west over a slice (R40).
 
 9. Admission margin
 ===================
