@@ -286,6 +286,13 @@ pending row, which it asks to remove:
            mcr_top:routing: remove the row
    figures: wire_length_um=1.055e+06
 
+The scan shift simulation (``make scan-shift-top``) on U2's routed netlist,
+with run M's slice netlist in the four slice instances, traced every chain
+against its listing and shifted each one its listed length (chains 0 to 3:
+2,471, 2,471, 2,470 and 2,470 flops; chain 4: 95; 32 slice chains of 587 to
+588), with the top chains held at 0 and at 1: ``PASS every chain shifts its
+listed length``. The new stitching order therefore keeps the chains whole.
+
 R30 had kept 407 violations after seven iterations and a global-route
 overflow of 5,997. The row is removed. The top's GDS, DRC, LVS and timing
 were not run on U2: its slice views are early ones (R38's tree B2), and no
