@@ -6,9 +6,9 @@ CI_DIR   := build/ci
 CI_CORES ?= 4
 SIGNOFF  := signoff
 
-.PHONY: ci ci-bench-top ci-bench-slice ci-mutants ci-slice ci-slice-layout ci-top ci-early-slice ci-early-top ci-floorplan ci-floorplan-case
+.PHONY: ci ci-bench-top ci-bench-slice ci-mutants ci-slice ci-slice-layout ci-top ci-early-slice ci-early-top ci-floorplan ci-floorplan-case ci-views-case
 
-ci: ci-bench-top ci-bench-slice ci-mutants ci-floorplan-case ci-slice ci-slice-layout ci-floorplan ci-early-slice ci-top ci-early-top
+ci: ci-bench-top ci-bench-slice ci-mutants ci-floorplan-case ci-views-case ci-slice ci-slice-layout ci-floorplan ci-early-slice ci-top ci-early-top
 	@echo "CI PASS"
 
 # ----------------------------------------------------------------------------
@@ -68,3 +68,18 @@ ci-floorplan-case:
 	  { echo "check_floorplan.tcl failed tests/cases/ftx_south.def for another reason"; \
 	    cat $(CI_DIR)/floorplan_case.log; exit 1; }
 	@echo "check_floorplan.tcl rejects tests/cases/ftx_south.def as expected"
+
+# ----------------------------------------------------------------------------
+# The slice's timing views refuse a database without wires
+# ----------------------------------------------------------------------------
+# An extracted view of the placed slice has no parasitics to read back: the
+# model must not be written with zero wire delay.
+ci-views-case: ci-slice
+	@mkdir -p $(CI_DIR)/views_case
+	@if VIEWS_DIR=$(CI_DIR)/views_case VIEWS_CORNER=SS VIEWS_SOURCE=build/mcr_slice/8_place.odb \
+	    VIEWS_SDC=constraints/mcr_slice.sdc VIEWS_PARASITICS=extract \
+	    openroad -exit -no_init -threads 2 flow/views/slice_lib.tcl > $(CI_DIR)/views_case.log 2>&1; then \
+	  echo "slice_lib.tcl wrote a model of the unrouted slice"; exit 1; fi
+	@grep -q -E 'drivers have no parasitics after the extraction of build/mcr_slice/8_place.odb' $(CI_DIR)/views_case.log || \
+	  { echo "slice_lib.tcl failed on the unrouted slice for another reason"; tail -20 $(CI_DIR)/views_case.log; exit 1; }
+	@echo "slice_lib.tcl rejects the unrouted slice as expected: $$(grep -m1 'drivers have no parasitics' $(CI_DIR)/views_case.log)"

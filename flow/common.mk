@@ -33,14 +33,15 @@ endef
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Runs a flow step, logs it, and appends its runtime to a table.
+# Runs a flow step, logs it, and appends its runtime and peak memory (the
+# largest resident set of the step's processes, from GNU time) to a table.
 #   $(call run_logged,LOG_FILE,RUNTIME_TABLE,COMMAND)
 define run_logged
 	@mkdir -p $(dir $(1)) $(dir $(2))
 	@echo "== $(notdir $(basename $(1))): $(3)"
 	@start=$$(date +%s); \
-	 $(3) > $(1) 2>&1 || { tail -20 $(1); echo "FAILED, see $(1)"; exit 1; }; \
-	 echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s" >> $(2)
+	 /usr/bin/time -f '%M' -o $(1).peak_kb env $(3) > $(1) 2>&1 || { tail -20 $(1); echo "FAILED, see $(1)"; exit 1; }; \
+	 echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s $$(( $$(tail -1 $(1).peak_kb) / 1024 )) MB" >> $(2)
 endef
 
 # Streams a level's final DEF to GDS with KLayout and the flow's merge script.

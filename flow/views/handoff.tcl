@@ -40,6 +40,22 @@ if {$what eq "spef"} {
   write_spef $out/$design.spef
   exit
 }
+# OpenRCX keeps its result in the database, where the timer does not look:
+# the extraction is written out and read back for the model, and the model is
+# refused when more than 1% of the drivers stay unannotated.
+write_spef $out/logs/${design}_$corner.spef
+read_spef $out/logs/${design}_$corner.spef
+report_parasitic_annotation > $out/logs/${design}_${corner}_annotation.txt
+set channel [open $out/logs/${design}_${corner}_annotation.txt]
+set annotation [read $channel]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no count of unannotated drivers in $out/logs/${design}_${corner}_annotation.txt"
+}
+set nets [llength [[ord::get_db_block] getNets]]
+if {$unannotated > $nets / 100} {
+  error "$unannotated of $nets drivers have no parasitics after the extraction of $::env(HANDOFF_DB)"
+}
 
 # ---- Timing model ------------------------------------------------------------------
 # The SDC has no set_driving_cell, since write_timing_model would count the

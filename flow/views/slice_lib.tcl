@@ -26,8 +26,34 @@ read_db $::env(VIEWS_SOURCE)
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 if {$::env(VIEWS_PARASITICS) eq "extract"} {
+  # OpenRCX keeps its result in the database, where the timer does not look:
+  # the views of R33 to R40 were written with no wire at all (a register
+  # mean of 201.0 ps at SS on run M against about 350 ps in sign-off). The
+  # extraction is written out and read back, and the model is refused when
+  # more than 1% of the drivers stay unannotated.
   source flow/slice/extract.tcl
-  extract_only
+  file delete $::env(VIEWS_DIR)/mcr_slice_$corner.spef
+  extract $::env(VIEWS_DIR)/mcr_slice_$corner.spef
+  # A database without wires gives no SPEF (RCX-0134); the count below then
+  # refuses it.
+  if {[file exists $::env(VIEWS_DIR)/mcr_slice_$corner.spef]} {
+    read_spef $::env(VIEWS_DIR)/mcr_slice_$corner.spef
+  }
+  set annotation_file $::env(VIEWS_DIR)/mcr_slice_${corner}_annotation.txt
+  report_parasitic_annotation > $annotation_file
+  set channel [open $annotation_file]
+  set annotation [read $channel]
+  close $channel
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "$annotation_file: no count of unannotated drivers"
+  }
+  # Sign-off's own extraction of run M leaves 46 drivers unannotated (nets
+  # with no wire), so 1% of the nets allows for those and nothing more.
+  set nets [llength [[ord::get_db_block] getNets]]
+  if {$unannotated > $nets / 100} {
+    error "$unannotated of $nets drivers have no parasitics after the extraction of $::env(VIEWS_SOURCE)"
+  }
+  puts "parasitics: $unannotated of $nets drivers unannotated"
 } else {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M5
