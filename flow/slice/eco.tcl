@@ -121,6 +121,95 @@ read_spef -corner fast $out/12_eco_before.spef
 
 file delete $reports/12_eco.txt
 summary $reports/12_eco.txt "extracted, clock sinks moved"
+
+# ---- Clock nets with slow edges -------------------------------------------------
+# Run M's routes (R40) left clock nets whose sinks lie far apart:
+# clknet_2_3_0_clk_regs drove 13 leaf buffers in a 126 x 69 um box with 338 ps
+# of slew at TT, which made its registers 100 ps late (the worst setup path and
+# the port register at 122 ps from the mean), and the last level of
+# u_queue.state_clk drove 16 registers in 75 x 47 um (174 ps). Every clock net
+# whose worst sink slew at the slow corner is over the 60 ps that sign-off
+# allows at TT has its sinks split by location, halving the longer side of
+# their box until a group spans at most 30 um (half perimeter). Each group that
+# does not sit at the driver gets a buffer: at its centre, or for a lone sink
+# halfway from the driver, as a repeater. The extraction is read again after
+# the edits: the new nets are estimated from placement.
+set clock_slew_limit   60.0
+set clock_group_span   [ord::microns_to_dbu 30]
+set clock_driver_reach [ord::microns_to_dbu 12]
+
+proc clock_groups {sinks span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} { return [list $sinks] }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [clock_groups [lrange $sorted $half end] $span]]
+}
+
+proc iterm_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+    lappend clock_nets $net
+  }
+}
+set split_nets {}
+set split_buffers 0
+foreach net $clock_nets {
+  set driver ""
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} { set driver [list $x $y]; continue }
+    set slew [get_property [iterm_pin $iterm] slew_max]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+    lappend sinks [list $iterm $x $y]
+  }
+  if {$driver eq "" || [llength $sinks] == 0 || $worst <= $clock_slew_limit} continue
+  lassign $driver driver_x driver_y
+  set groups [clock_groups $sinks $clock_group_span]
+  set buffers 0
+  foreach group $groups {
+    set x 0
+    set y 0
+    foreach sink $group { incr x [lindex $sink 1]; incr y [lindex $sink 2] }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_driver_reach} continue
+    if {[llength $group] == 1} {
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    incr split_buffers
+    incr buffers
+    set cell [expr {[llength $group] > 8 ? "BUFx12f_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+      -load_pins [lmap sink $group {iterm_pin [lindex $sink 0]}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
+    # With one load pin insert_buffer keeps its own names, so the new net is
+    # found from the sink.
+    [[lindex $group 0 0] getNet] setSigType CLOCK
+  }
+  if {$buffers} {
+    lappend split_nets [format "%s: %.1f ps at the slowest sink, %d sinks, %d groups, %d buffers" \
+      [$net getName] $worst [llength $sinks] [llength $groups] $buffers]
+  }
+}
+puts "clock nets split: [llength $split_nets], buffers added: $split_buffers"
+foreach line $split_nets { puts "  $line" }
+estimate_parasitics -placement
+read_spef -corner slow $out/12_eco_before.spef
+read_spef -corner fast $out/12_eco_before.spef
+summary $reports/12_eco.txt "clock nets split ($split_buffers buffers on [llength $split_nets] nets)"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
   > $reports/12_eco_setup_before.txt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 \
@@ -284,6 +373,7 @@ set report [open $reports/12_eco.txt a]
 puts $report "routed"
 puts $report [format "  router violations          %8d" $violations]
 puts $report [format "  clock sinks moved          %8d" [llength $moved_sinks]]
+puts $report [format "  clock split buffers        %8d" $split_buffers]
 puts $report [format "  nets rerouted              %8d" [dict size $touched]]
 close $report
 write_db $out/12_eco.odb
