@@ -61,9 +61,13 @@ module mcr_egress (
         end
     end
 
+    // The gate opens on frx_ready, which is a register. An enable through
+    // frx_valid missed the gate's setup, because the gate is clocked about
+    // 300 ps ahead of the registers that the port budget counts from. Fields
+    // taken without frx_valid are never read.
     mcr_clock_gate u_rx_gate (
         .clk         (clk),
-        .enable      (accept | reset),
+        .enable      (frx_ready | reset),
         .test_enable (test_enable),
         .gated_clk   (rx_clk)
     );
