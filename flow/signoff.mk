@@ -46,8 +46,8 @@ signoff-cases:
 # ----------------------------------------------------------------------------
 # Layout pictures of the routed levels, for the run records
 # ----------------------------------------------------------------------------
-.PHONY: pictures slice-picture top-picture
-pictures: slice-picture top-picture
+.PHONY: pictures slice-picture top-picture slice-map top-map
+pictures: slice-picture top-picture slice-map top-map
 
 slice-picture: build/mcr_slice/final.gds
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
@@ -56,3 +56,13 @@ slice-picture: build/mcr_slice/final.gds
 top-picture: build/mcr_top/final.gds
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  -rd png=build/mcr_top/reports/routed.png -rd width=3000 -r scripts/layout_picture.py
+
+# Cell classes, SRAM macros and clock wiring. The DEF has no rule of its own,
+# because final.tcl writes it together with final.odb.
+slice-map: build/mcr_slice/final.odb
+	klayout -zz -rd def=build/mcr_slice/final.def -rd lefs="$(STD_CELL_LEFS) $(SLICE_GDS_LEFS)" \
+	  -rd png=build/mcr_slice/reports/routed_map.png -r scripts/layout_map.py
+
+top-map: build/mcr_top/final.odb
+	klayout -zz -rd def=build/mcr_top/final.def -rd lefs="$(STD_CELL_LEFS) $(TOP_GDS_LEFS)" \
+	  -rd png=build/mcr_top/reports/routed_map.png -rd width=3000 -r scripts/layout_map.py
