@@ -16,8 +16,11 @@ TOP_SCRIPTS  := flow/top
 TOP_STAMPS   := $(T)/stamps
 TOP_RUNTIMES := $(T)/reports/runtimes.txt
 
-# Every top and view run takes four threads, whatever NUM_CORES says.
-TOP_THREADS  := 4
+# Every top and view run takes six threads, whatever NUM_CORES says, and the
+# top's detailed routing twelve: it runs beside the slice's sign-off (eight
+# threads, about a quarter of an hour) and then alone.
+TOP_THREADS  := 6
+TOP_ROUTE_THREADS := 12
 OPENROAD_TOP := openroad -exit -no_init -threads $(TOP_THREADS)
 export TOP_DIR VIEWS_DIR TOP_SDC TOP_THREADS
 
@@ -145,11 +148,11 @@ $(TOP_STAMPS)/9_groute.sha256: $(T)/8_cts.odb FORCE
 $(T)/9_groute.odb: $(TOP_STAMPS)/9_groute.sha256
 	$(call run_logged,$(T)/logs/9_groute.log,$(TOP_RUNTIMES),$(OPENROAD_TOP) $(TOP_SCRIPTS)/groute.tcl)
 
-# Detailed routing takes the full thread count.
+# Detailed routing takes its own, larger thread count.
 $(TOP_STAMPS)/10_route.sha256: $(T)/9_groute.odb FORCE
 	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/droute.tcl)
 $(T)/10_route_unfilled.odb: $(TOP_STAMPS)/10_route.sha256
-	$(call run_logged,$(T)/logs/10_route.log,$(TOP_RUNTIMES),$(OPENROAD) $(TOP_SCRIPTS)/droute.tcl)
+	$(call run_logged,$(T)/logs/10_route.log,$(TOP_RUNTIMES),openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/droute.tcl)
 
 $(TOP_STAMPS)/10_fill.sha256: $(T)/10_route_unfilled.odb FORCE
 	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/fill.tcl)
