@@ -58,6 +58,8 @@ R38 deea72c slice detail route -440.8   -309,977 -104 0        0      \-
 R39 2001534 top   global route -817.0   -53,324  -98  246      \-     \-
 R40 3b83b56 slice ECO          -107.4   -3,705   -24  0        0      5,018
 R40 819dd28 top   detail route -210.2   -3,231   -46  0        0      \-
+R41 8f9afd2 slice ECO          -107.1   -3,688   -16  0        0      4,890
+R41 b69222b top   sign-off     -37.5    -274     -54  0        1      \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
 Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35, R37, R38, R39 and R40, whose
@@ -65,7 +67,7 @@ figures are the global router's (R15 counts tiles over capacity; R23 is
 after five rounds, when it was stopped). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
 was stopped in its second iteration, and R16 keeps its routes after two
-iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run F on its extracted routes, before the ECO stage, which was not run on it; R39's is run T2 after its second route, on early slice views. R40's slice row is run M after its ECO stage, on the extracted routes of its whole sign-off run; its top row is run U2, with the timing of its second global route on early slice views and the detailed router's count. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
+iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run F on its extracted routes, before the ECO stage, which was not run on it; R39's is run T2 after its second route, on early slice views. R40's slice row is run M after its ECO stage, on the extracted routes of its whole sign-off run; its top row is run U2, with the timing of its second global route on early slice views and the detailed router's count. R41's slice row is run P after its ECO stage, on its whole sign-off run; its top row is run Y on its whole sign-off run, with no repair after detailed routing, and the detailed router's count. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
 that of its own cells in the south and clamp strips.
 
 2. Records
@@ -109,3 +111,4 @@ that of its own cells in the south and clamp strips.
 * R38, slice clock gates, repair at global routing, ECO stage and grid: ``r38_slice_tree_eco.rst``
 * R39, top strip capacity and repair at global routing: ``r39_top_groute_repair.rst``
 * R40, slice clock routes on M6 and the ECO reroute, top scan stitching and clamp fences, the top routed clean: ``r40_clock_layers_scan_fences.rst``
+* R41, slice views with wires, the ECO stage's clock split, both levels rebuilt from a clean checkout and through sign-off: ``r41_views_rebuild_signoff.rst``

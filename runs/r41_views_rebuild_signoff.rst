@@ -205,3 +205,33 @@ from the DEF by ``scripts/layout_map.py``.
 8. Remaining figures of the top's sign-off
 ==========================================
 
+The whole run took 4,149 s and reads SIGNOFF FAIL with 21 checks passed:
+
+* passed: IR (3 of 3), grid, macros, power, parasitics, corners, SDC,
+  constrained, exceptions, crossings, equivalence, gate-level simulation,
+  bench (16 of 16), goals, among others.
+* routing fails on the router's one kept violation (section 6), now a
+  pending row; DRC and LVS read FAIL only because their pending rows were
+  stale, and are removed.
+* clocks: clock slew 171.7 ps at TT at ``u_egress.tm_copies[3]`` (256 of
+  9,977 clock pins over 60 ps); port registers up to 210.7 ps from the
+  mean at SS (``u_credit_route.g_lane[1].card_pipe[0]`` at 788.4 ps, mean
+  577.7 ps; 30 of 1,851 over 50 ps). R30: 266.8 ps and 326.2 ps.
+* levels: the slice report that it read was P's first run, which failed
+  only on the stale clocks row.
+
+The flat insertion, skew and flat-timing scripts were not run on Y, so the
+``flat_timing`` and ``clock_insertion`` rows keep R31's figures.
+
+9. What this leaves
+===================
+
+* The slice's setup miss comes from repair on estimates that the new
+  routes undo; a second ECO round gains 32 ps (eco2).
+* The top misses setup by 37.5 ps and hold at FF by 53.8 ps on 698
+  endpoints, with no repair after detailed routing; a post-route ECO stage
+  at the top, as the slice has, is the next step, and would also take the
+  one router violation and the 217 slew pins.
+* Clock insertion and the top's register spread (215.4 to 757.6 ps after
+  the tree) were not worked on here; IR at the slice (1.04%, 0.99%) was not
+  worked on either.

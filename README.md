@@ -10,7 +10,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 Since then: the slice on the outline that the locked limits give as the goal, with its M5 straps at half pitch for IR, kept 361 router violations in one lane channel and fell to -377.5 ps of routed setup, and its ECO stage stopped (R33); with the pitch back at 5.4 um it routes to one violation but reads -566.6 ps on its extracted routes, mostly clock skew inside the slice and long wires, and the ECO stage stops the same way (R37), so R28 stays the slice of record. Trials of the top's clock stage and south strip to global routing (R34, R35, on early slice views) found why the top's registers are clocked about 500 ps after the pin and its SRAMs up to 822.8 ps, fixed the SRAM and far-register feeds (hold after repair from -115.0 to +7.7 ps) and moved each table's SRAMs beside the logic that reads them and off the strip's buses, which cut the global router's overflow from 10,106 to 1,279; no layout of either level was routed on the new flow. The top draw's mutant score reaches 26 of 30 (R36).
 
-Latest runs (R40): in the slice's global routing M6 is no longer derated. Over the SRAMs, which block M1 to M4, it is the only east-west layer, and derated it filled, so that clock nets between lane channels went round the SRAMs through the bands; the first global route of the same tree went from -594.6 to -169.3 ps. The ECO stage now removes every wire after its repair and routes the whole slice again on the kept guides, where the incremental route had stalled. Run M, the committed flow on the goal outline (20,725.6 um2), routes with no violations and, after one ECO round, its whole sign-off run reads SIGNOFF OPEN with 24 checks passed, DRC, LVS, routing, gate-level simulation and mutants among them: setup -107.4 ps on 152 endpoints, hold -23.6 ps, 99 slew pins, IR 1.07% (VDD) and 1.01% (VSS), clock slew 174.2 ps at TT and port registers up to 122.4 ps from the mean (R40, 3b83b56). The rest of its timing miss is skew between the gated and free clock trees on routes (registers clocked 329.3 to 510.0 ps). At the top, the scan chains are stitched in 20 um columns with the north flops as one run (the links of each chain from 32.9 to 51.0 mm down to 14.4 to 14.8 mm on the same placement), and repair buffers whose loads all lie in a clamp fence join it; with hold repaired only where setup allows, the second global route reads -210.2 ps (was -817.0 ps) with no overflow, and the top routes in detail with no violation for the first time (13,410 to 0 in seven iterations); the sign-off routing check passes its rule items on it (R40, run U2, 819dd28, on early slice views). Its GDS, DRC, LVS and timing were not run.
+Latest runs (R41): the slice views now carry the extracted wires, which the timer had never read (on run M the SS register mean was 201.0 ps without them and is 315.3 ps with them), and the slice ECO stage splits slow clock nets by location before its repair. Rebuilt from a clean checkout, the slice (run P) routes clean and, after its ECO stage, its whole sign-off passes 24 checks, clocks among them now, with setup -107.1 ps on 129 endpoints, hold -15.8 ps, 35 slew pins and IR 1.04% (VDD) and 0.99% (VSS) open (R41, 8f9afd2). The top (run Y, on P's views, with the receive clock gate opening on a register) routes with one kept violation, and its whole sign-off passes 21 checks, DRC, LVS and IR (VDD_SW 1.82%, VDD 1.40%, VSS 1.44%) among them; setup -37.5 ps on 25 endpoints, hold -53.8 ps at FF on 698, 217 slew pins, port registers up to 210.7 ps from the mean and the router's one violation stay open, with no repair after detailed routing at the top (R41, b69222b). Earlier: R40, the slice's clock routes on M6 and the ECO reroute, the top's scan stitching and fences.
 
 ## Targets and results
 
@@ -18,8 +18,8 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz | WNS -107.4 ps at SS on 152 of 10,552 endpoints on the goal outline, routed clean, after one ECO round (R40); -83.3 ps on 57 endpoints on the larger outline of R28 | R40, 3b83b56; R28, f49ad7f |
-| Core clock, top | 1.0 GHz | WNS -397.9 ps at SS on 317 endpoints, TNS -37.1 ns, routed with no repair after the clock trees (configuration read data from slice 0); output setup -690.8 ps (clamp enable copies to `scan_out_slice3`); flat -622.6 ps on 757 endpoints | R31 |
+| Core clock, slice | 1.0 GHz | WNS -107.1 ps at SS on 129 of 10,552 endpoints on the goal outline, routed clean, after the ECO stage (R41, run P); a second ECO round as a trial reached -74.7 ps (R41); -83.3 ps on 57 endpoints on the larger outline of R28 | R41, 8f9afd2; R28, f49ad7f |
+| Core clock, top | 1.0 GHz | WNS -37.5 ps at SS on 25 of 22,700 endpoints, TNS -0.27 ns, routed, no repair after detailed routing (an egress clock gate enable); output setup -56.8 ps on 2 (`scan_out[0]`) (R41, run Y); flat timing not run on it, -622.6 ps on R30 (R31) | R41, b69222b; R31 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
 | First beat in to first copy out | 16 cycles at most | 13 | bench `latency`, c3e2e79 |
@@ -27,16 +27,16 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 | Top cells (estimate) | about 18,000 | 32,229 synthesized | R05, 39a5cc1 |
 | Slice utilization | 54% at RTL freeze | 53.8% placed, 56.6% routed (R28 outline); 52.1% placed on the 54% outline | R26, R31, R33 |
 | SLVT share | 32% of cells at most | 10.7% (slice), 1.6% (top), 8.0% over the chip, routed | R31 |
-| Static IR drop, top share | 2.0% | VDD 1.54%, VDD_SW 1.74%, VSS 1.38% on the routed top, each slice drawing its own run's 38.95 mW; clamp strip 1.19% (VDD) and 1.36% (VSS) | R31 |
-| Static IR drop, slice share | 0.4% | VDD 1.07%, VSS 1.01% at the workload's 40.5 mW on the goal outline (R40); VDD 0.82%, VSS 0.70% at 39.0 mW on R28's outline | R40, 3b83b56; R28, f49ad7f |
+| Static IR drop, top share | 2.0% | VDD_SW 1.82%, VDD 1.40%, VSS 1.44% on the routed top of run Y (R41); R30: 1.74%, 1.54%, 1.38% (R31) | R41, b69222b |
+| Static IR drop, slice share | 0.4% | VDD 1.04%, VSS 0.99% on the goal outline (R41, run P); VDD 0.82%, VSS 0.70% on R28's outline | R41, 8f9afd2; R28, f49ad7f |
 | Insertion delay | 600 ps at most | 954.6 ps from the `clk` pin to a slice SRAM, flat with extracted parasitics; the slice clock pins arrive 370 to 546 ps after the pin | R31 |
 | Clock skew | 100 ps at most | 483.4 ps, 533.8 ps with OCV, flat; 88.6 ps inside each slice, whose port registers are within 50 ps of the mean | R31, R28 |
-| Hold at FF | met | slice -23.6 ps on 13 endpoints on the goal outline after one ECO round (R40); -10.7 ps on 11 scan inputs on R28's outline (+3.8 ps after the trial ECO, R32); top -136.9 ps on 2,645 endpoints, mostly broadcast registers into the slice pins, routed | R40, R28, R31 |
+| Hold at FF | met | slice -15.8 ps on 50 endpoints after the ECO stage (R41, run P); top -53.8 ps on 698 endpoints (egress table write data and egress scan inputs), routed, no repair after detailed routing (R41, run Y) | R41 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20; the seven control survivors argued unreachable | R36, bd40bad |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
 
-What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew, which the slices' own trees (about 290 ps at SS), the unbalanced trunk (the west slices' pins 176 ps late, R31) and the spread of the top's register clocks (471 to 939 ps after the pin) set; the clamp enable copies of slice 3, whose registers are clocked late and drive up to 58.5 fF to the clamp gates; timing at the top, repaired after global routing since R39, where the receive clock gate's check from `frx_valid` (-210.2 ps) and the egress bitmap registers still miss at the second global route (R40); the top's 407 kept router violations of R30 are gone on the new flow, whose top routes clean on early slice views (R40), but its DRC, LVS and timing have not been run on it.
+What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew, whose flat figures (954.6 ps, 483.4 ps) are still those of R31, as the flat scripts were not run on run Y; the top's register clocks spread from 215.4 to 757.6 ps after the tree (R41) and its port registers sit up to 210.7 ps from their mean; the top has no repair after detailed routing, which leaves its setup (-37.5 ps), hold at FF (-53.8 ps), 217 slew pins and one router violation (R41); the slice's setup (-107.1 ps), which its ECO repair meets on estimates and loses on the new routes; and the slice's IR drop (1.04%), which was not worked on in R41.
 
 ## RTL freeze
 
