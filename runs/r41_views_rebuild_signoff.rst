@@ -235,3 +235,7 @@ The flat insertion, skew and flat-timing scripts were not run on Y, so the
 * Clock insertion and the top's register spread (215.4 to 757.6 ps after
   the tree) were not worked on here; IR at the slice (1.04%, 0.99%) was not
   worked on either.
+
+The slice's sign-off run again on P after its clocks row was removed
+(four cores, 704 s and more beside CI) reads SIGNOFF OPEN with 25 checks
+passed and ir, slack and electrical open, at the same figures.
