@@ -10,7 +10,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 Since then: the slice on the outline that the locked limits give as the goal, with its M5 straps at half pitch for IR, kept 361 router violations in one lane channel and fell to -377.5 ps of routed setup, and its ECO stage stopped (R33); with the pitch back at 5.4 um it routes to one violation but reads -566.6 ps on its extracted routes, mostly clock skew inside the slice and long wires, and the ECO stage stops the same way (R37), so R28 stays the slice of record. Trials of the top's clock stage and south strip to global routing (R34, R35, on early slice views) found why the top's registers are clocked about 500 ps after the pin and its SRAMs up to 822.8 ps, fixed the SRAM and far-register feeds (hold after repair from -115.0 to +7.7 ps) and moved each table's SRAMs beside the logic that reads them and off the strip's buses, which cut the global router's overflow from 10,106 to 1,279; no layout of either level was routed on the new flow. The top draw's mutant score reaches 26 of 30 (R36).
 
-Latest runs (R41): the slice views now carry the extracted wires, which the timer had never read (on run M the SS register mean was 201.0 ps without them and is 315.3 ps with them), and the slice ECO stage splits slow clock nets by location before its repair. Rebuilt from a clean checkout, the slice (run P) routes clean and, after its ECO stage, its whole sign-off passes 24 checks, clocks among them now, with setup -107.1 ps on 129 endpoints, hold -15.8 ps, 35 slew pins and IR 1.04% (VDD) and 0.99% (VSS) open (R41, 8f9afd2). The top (run Y, on P's views, with the receive clock gate opening on a register) routes with one kept violation, and its whole sign-off passes 21 checks, DRC, LVS and IR (VDD_SW 1.82%, VDD 1.40%, VSS 1.44%) among them; setup -37.5 ps on 25 endpoints, hold -53.8 ps at FF on 698, 217 slew pins, port registers up to 210.7 ps from the mean and the router's one violation stay open, with no repair after detailed routing at the top (R41, b69222b). Earlier: R40, the slice's clock routes on M6 and the ECO reroute, the top's scan stitching and fences.
+Latest runs (R41): the slice views now carry the extracted wires, which the timer had never read (on run M the SS register mean was 201.0 ps without them and is 315.3 ps with them), and the slice ECO stage splits slow clock nets by location before its repair. Rebuilt from a clean checkout, the slice (run P) routes clean and, after its ECO stage, its whole sign-off reads SIGNOFF OPEN with 25 checks passed, clocks among them now, and setup -107.1 ps on 129 endpoints, hold -15.8 ps, 35 slew pins and IR 1.04% (VDD) and 0.99% (VSS) open (R41, 8f9afd2). The top (run Y, on P's views, with the receive clock gate opening on a register) routes with one kept violation, and its whole sign-off passes 21 checks, DRC, LVS and IR (VDD_SW 1.82%, VDD 1.40%, VSS 1.44%) among them; setup -37.5 ps on 25 endpoints, hold -53.8 ps at FF on 698, 217 slew pins, port registers up to 210.7 ps from the mean and the router's one violation stay open, with no repair after detailed routing at the top (R41, b69222b). Earlier: R40, the slice's clock routes on M6 and the ECO reroute, the top's scan stitching and fences.
 
 ## Targets and results
 
