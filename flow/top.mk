@@ -154,10 +154,20 @@ $(TOP_STAMPS)/10_route.sha256: $(T)/9_groute.odb FORCE
 $(T)/10_route_unfilled.odb: $(TOP_STAMPS)/10_route.sha256
 	$(call run_logged,$(T)/logs/10_route.log,$(TOP_RUNTIMES),openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/droute.tcl)
 
-$(TOP_STAMPS)/10_fill.sha256: $(T)/10_route_unfilled.odb FORCE
+# ---- 10b: post-route ECO on its own extraction -----------------------------------
+# The extraction runs in a session of its own, so that the database that the
+# ECO writes holds no parasitics. The ECO routes the whole top again, with the
+# detailed route's thread count.
+$(TOP_STAMPS)/10_eco.sha256: $(T)/10_route_unfilled.odb FORCE
+	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/eco.tcl flow/eco_lib.tcl flow/slice/extract.tcl $(TOP_LATE))
+$(T)/10_eco.odb: $(TOP_STAMPS)/10_eco.sha256
+	$(call run_logged,$(T)/logs/10_eco_extract.log,$(TOP_RUNTIMES),env EXTRACT_DB=$(T)/10_route_unfilled.odb EXTRACT_SPEF=$(T)/10_eco_before.spef $(OPENROAD_TOP) flow/slice/extract.tcl)
+	$(call run_logged,$(T)/logs/10_eco.log,$(TOP_RUNTIMES),env ECO_LOG=$(T)/logs/10_eco.log openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/eco.tcl)
+
+$(TOP_STAMPS)/10_fill.sha256: $(T)/10_eco.odb FORCE
 	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/fill.tcl)
 $(T)/10_route.odb: $(TOP_STAMPS)/10_fill.sha256
-	$(call run_logged,$(T)/logs/10_fill.log,$(TOP_RUNTIMES),$(OPENROAD_TOP) $(TOP_SCRIPTS)/fill.tcl)
+	$(call run_logged,$(T)/logs/10_fill.log,$(TOP_RUNTIMES),env FILL_SOURCE=$(T)/10_eco.odb $(OPENROAD_TOP) $(TOP_SCRIPTS)/fill.tcl)
 
 # ---- Hand-off database, DEF, netlist and GDS -------------------------------------------
 $(TOP_STAMPS)/final.sha256: $(T)/10_route.odb FORCE
@@ -170,7 +180,7 @@ $(T)/final.gds: $(T)/final.odb $(VIEWS_SLICE_DIR)/final.gds
 	$(call stream_gds,$(T),mcr_top,$(TOP_GDS_LEFS),$(abspath $(VIEWS_SLICE_DIR)/final.gds))
 
 # ---- Targets -------------------------------------------------------------------
-.PHONY: top top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn top-ir top-place top-cts top-groute top-route top-final top-gds top-clean
+.PHONY: top top-views top-synth top-floorplan top-macros top-pins top-taps top-pdn top-ir top-place top-cts top-groute top-eco top-route top-final top-gds top-clean
 top: top-place top-ir
 top-views:     $(VIEWS_DIR)/mcr_slice.lef $(VIEWS_LIBS)
 top-synth:     $(T)/1_synth.v
@@ -183,9 +193,10 @@ top-ir:        $(T)/reports/ir_bare_grid.txt
 top-place:     $(T)/7_place.odb
 top-cts:       $(T)/8_cts.odb
 top-groute:    $(T)/9_groute.odb
+top-eco:       $(T)/10_eco.odb
 top-route:     $(T)/10_route.odb
 top-final:     $(T)/final.odb
 top-gds:       $(T)/final.gds
 top-clean:
-	rm -rf $(T)/orfs $(T)/stamps $(T)/logs $(T)/reports $(T)/*.odb $(T)/*.def $(T)/1_synth.v $(T)/power_sources.toml $(T)/final.* $(T)/scan_chains.txt
+	rm -rf $(T)/orfs $(T)/stamps $(T)/logs $(T)/reports $(T)/*.odb $(T)/*.def $(T)/*.spef $(T)/1_synth.v $(T)/power_sources.toml $(T)/final.* $(T)/scan_chains.txt
 	rm -rf $(VIEWS_DIR)

@@ -3,7 +3,8 @@
 # ============================================================================
 
 set top_dir $::env(TOP_DIR)
-read_db $top_dir/10_route_unfilled.odb
+# FILL_SOURCE names the ECO stage's database.
+read_db [expr {[info exists ::env(FILL_SOURCE)] ? $::env(FILL_SOURCE) : "$top_dir/10_route_unfilled.odb"}]
 
 # The single-site rows that let the detailed placer step over the slice band
 # hold no cell and get no fill: they are taken out for the filler placement
