@@ -64,19 +64,36 @@ proc eco_clock_groups {sinks span} {
 # returns 1 for a net to leave alone. Returns one line for each net split and
 # leaves the number of buffers in ::eco_split_buffers.
 proc eco_split_clock_nets {block limit span reach keep} {
-  set span  [ord::microns_to_dbu $span]
-  set reach [ord::microns_to_dbu $reach]
-  set clock_nets {}
+  set nets {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
-      if {![$keep $net]} { lappend clock_nets $net }
+      if {![$keep $net]} { lappend nets $net }
     }
   }
+  return [eco_split_nets $nets $limit $span $reach clock \
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
+}
+
+# The same split for signal nets whose slowest sink is over LIMIT (ps), with
+# KIND in the new cells' names and SMALL or LARGE cells for groups of up to
+# eight sinks or more. Clock nets are left out.
+proc eco_split_signal_nets {block limit span reach small large} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match clknet* [$net getName]]} continue
+    lappend nets $net
+  }
+  return [eco_split_nets $nets $limit $span $reach slew $small $large]
+}
+
+proc eco_split_nets {nets limit span reach kind small large} {
+  set span  [ord::microns_to_dbu $span]
+  set reach [ord::microns_to_dbu $reach]
   set lines {}
-  set count 0
   set ::eco_split_buffers 0
-  foreach net $clock_nets {
+  foreach net $nets {
     set driver ""
     set sinks {}
     set worst 0.0
@@ -88,6 +105,7 @@ proc eco_split_clock_nets {block limit span reach keep} {
       lappend sinks [list $iterm $x $y]
     }
     if {$driver eq "" || [llength $sinks] == 0 || $worst <= $limit} continue
+    if {[llength [$net getBTerms]] > 0} continue
     lassign $driver driver_x driver_y
     set groups [eco_clock_groups $sinks $span]
     set buffers 0
@@ -102,17 +120,17 @@ proc eco_split_clock_nets {block limit span reach keep} {
         set x [expr {($x + $driver_x) / 2}]
         set y [expr {($y + $driver_y) / 2}]
       }
-      incr count
       incr buffers
       incr ::eco_split_buffers
-      set cell [expr {[llength $group] > 8 ? "BUFx12f_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
+      set name ${kind}_split_$::eco_split_buffers
+      set cell [expr {[llength $group] > 8 ? $large : $small}]
       insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
         -load_pins [lmap sink $group {eco_iterm_pin [lindex $sink 0]}] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_split_$count -net_name clock_split_net_$count
+        -buffer_name $name -net_name ${name}_net
       # With one load pin insert_buffer keeps its own names, so the new net is
       # found from the sink.
-      [[lindex $group 0 0] getNet] setSigType CLOCK
+      if {$kind eq "clock"} { [[lindex $group 0 0] getNet] setSigType CLOCK }
     }
     if {$buffers} {
       lappend lines [format "%s: %.1f ps at the slowest sink, %d sinks, %d groups, %d buffers" \

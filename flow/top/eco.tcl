@@ -72,6 +72,19 @@ eco_summary $reports/10_eco.txt "clock nets split ($split_buffers buffers on [ll
 # (groute.tcl). A hold margin of 10 ps, since the slices' views come from one
 # corner each and flat timing reads hold inside a block 4 to 6 ps worse.
 repair_design
+eco_summary $reports/10_eco.txt "slew repaired"
+# repair_design judges the nets that it buffers by placement estimates. On a
+# trial of this stage on global-route parasitics (R42), it found 46 nets over
+# the slew limit, added one buffer and left 101 pins over: the routes read
+# slower than its estimate. Each signal net still over 90% of the 320 ps limit
+# on the routes' parasitics is split by location like a clock net, in groups
+# of at most 60 um, each beyond 20 um from the driver with a buffer.
+set slew_split [eco_split_signal_nets $block 288.0 60 20 BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R]
+set slew_buffers $::eco_split_buffers
+puts "signal nets split for slew: [llength $slew_split], buffers added: $slew_buffers"
+foreach line $slew_split { puts "  $line" }
+parasitics
+eco_summary $reports/10_eco.txt "signal nets split for slew ($slew_buffers buffers on [llength $slew_split] nets)"
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 eco_summary $reports/10_eco.txt "repaired, before legalisation"
@@ -110,6 +123,7 @@ set report [open $reports/10_eco.txt a]
 puts $report "routed"
 puts $report [format "  router violations          %8d" $violations]
 puts $report [format "  clock split buffers        %8d" $split_buffers]
+puts $report [format "  slew split buffers         %8d" $slew_buffers]
 puts $report [format "  nets rerouted              %8d" [llength $touched]]
 close $report
 write_db $top_dir/10_eco.odb
