@@ -76,8 +76,9 @@ proc eco_split_clock_nets {block limit span reach keep} {
 }
 
 # The same split for signal nets whose slowest sink is over LIMIT (ps), with
-# KIND in the new cells' names and SMALL or LARGE cells for groups of up to
-# eight sinks or more. Clock nets are left out.
+# SMALL or LARGE cells for groups of up to eight sinks or more; a net whose
+# sinks all lie within REACH of the driver gets one buffer for all of them.
+# Clock nets are left out.
 proc eco_split_signal_nets {block limit span reach small large} {
   set nets {}
   foreach net [$block getNets] {
@@ -131,6 +132,24 @@ proc eco_split_nets {nets limit span reach kind small large} {
       # With one load pin insert_buffer keeps its own names, so the new net is
       # found from the sink.
       if {$kind eq "clock"} { [[lindex $group 0 0] getNet] setSigType CLOCK }
+    }
+    # A signal net whose sinks all lie near its driver is over the limit
+    # because the driver is too weak for its load: one buffer, between the
+    # driver and the sinks' centre, takes every sink.
+    if {$buffers == 0 && $kind ne "clock"} {
+      set x 0
+      set y 0
+      foreach sink $sinks { incr x [lindex $sink 1]; incr y [lindex $sink 2] }
+      set x [expr {($x / [llength $sinks] + $driver_x) / 2}]
+      set y [expr {($y / [llength $sinks] + $driver_y) / 2}]
+      incr buffers
+      incr ::eco_split_buffers
+      set name ${kind}_split_$::eco_split_buffers
+      insert_buffer -buffer_cell [expr {[llength $sinks] > 8 ? $large : $small}] \
+        -net [get_nets [$net getName]] \
+        -load_pins [lmap sink $sinks {eco_iterm_pin [lindex $sink 0]}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name $name -net_name ${name}_net
     }
     if {$buffers} {
       lappend lines [format "%s: %.1f ps at the slowest sink, %d sinks, %d groups, %d buffers" \

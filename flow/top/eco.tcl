@@ -28,7 +28,11 @@ set wiring [eco_connections $block]
 # ---- Parasitics --------------------------------------------------------------
 # Placement estimates first, then the extraction over them: untouched nets keep
 # the extracted values, and every net that the edits below create or change is
-# estimated again from placement.
+# estimated again from placement. The extraction is read once, before any
+# edit: read again after the splits below, it gave each split net, which keeps
+# its name, the wire of the whole net before the split (a scan net of
+# u_clamp_north2 read 482.7 ps at its driver after its split as before it, and
+# 72.3 ps from the estimate; 73 pins over the limit against 51, R42).
 proc parasitics {} {
   global top_dir
   estimate_parasitics -placement
@@ -64,7 +68,6 @@ set split [eco_split_clock_nets $block 60.0 30 12 trunk_net]
 set split_buffers $::eco_split_buffers
 puts "clock nets split: [llength $split], buffers added: $split_buffers"
 foreach line $split { puts "  $line" }
-parasitics
 eco_summary $reports/10_eco.txt "clock nets split ($split_buffers buffers on [llength $split] nets)"
 
 # ---- Repair ------------------------------------------------------------------
@@ -83,8 +86,8 @@ set slew_split [eco_split_signal_nets $block 288.0 60 20 BUFx4f_ASAP7_75t_R BUFx
 set slew_buffers $::eco_split_buffers
 puts "signal nets split for slew: [llength $slew_split], buffers added: $slew_buffers"
 foreach line $slew_split { puts "  $line" }
-parasitics
 eco_summary $reports/10_eco.txt "signal nets split for slew ($slew_buffers buffers on [llength $slew_split] nets)"
+report_check_types -max_slew -max_capacitance -violators > $reports/10_eco_drv_split.txt
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 eco_summary $reports/10_eco.txt "repaired, before legalisation"
