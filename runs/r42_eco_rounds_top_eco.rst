@@ -1,0 +1,154 @@
+.. ===========================================================================
+.. r42_eco_rounds_top_eco.rst: second slice ECO round, top post-route ECO
+.. ===========================================================================
+
+==========================================================================
+R42 A second slice ECO round in the flow; a post-route ECO stage at the top
+==========================================================================
+
+1. Runs
+=======
+
+* Q: the slice from a clean checkout on a new machine, ``make slice-gds``
+  at eight threads: stages 1 to 12 at 2667d90, which repeat run P of R41,
+  then the new stage 12b (the second ECO round, 20ced37) and the hand-off
+  database and GDS.
+* t1: a trial top in a folder outside the flow's, from RTL at 20ced37 on
+  Q's clock-tree views (``SLICE_VIEWS_FROM=cts``), at six threads, to
+  global routing; then the flat insertion script on its clock-tree
+  database (``make clock-insertion-cts``), and the new ECO stage on its
+  global-routing database, with the global router's parasitics in place
+  of an extraction, as a test of the script (section 4).
+* Z: the top from RTL on Q's routed views, ``make top-gds`` at six threads
+  and twelve for detailed routing and the ECO stage (section 5).
+* Sign-off: ``signoff run`` on Q (``make signoff-slice``, eight cores) and
+  on Z (fourteen cores), each in its own output folder.
+
+2. The slice's second ECO round (stage 12b)
+===========================================
+
+The first round's repair meets on estimates (+11.6 ps) and its routes read
+-107.1 ps (R41, run P). R41's trial of a second round, on the first
+round's extraction, reached -74.7 ps. Stage 12b (20ced37) runs the same
+script, ``flow/slice/eco.tcl``, on the first round's database, with the
+extraction that the first round writes after its ``write_db`` as its
+starting parasitics; ``final.tcl`` reads its database.
+
+Q repeats P figure for figure in its first round and R41's trial in its
+second (``build/mcr_slice/reports/12_eco.txt`` and ``eco2/reports/12_eco.txt``):
+
+================================  =========  ==========  =========  =========
+Q, ECO rounds at SS / FF           WNS (ps)   TNS (ns)    hold (ps)  slew pins
+================================  =========  ==========  =========  =========
+routes, extracted                   -309.1      -46.4       -56.0       457
+round 1: clock split (77 on 21)     -183.4      -15.1       -25.4       451
+round 1: repaired (estimates)        +11.6        0.0       +10.0         1
+round 1: routed and extracted       -107.1       -3.69      -15.8        35
+round 2: clock split (11 on 5)      -107.1       -3.69      -15.8        35
+round 2: repaired (estimates)        +10.3        0.0       +10.1         0
+round 2: routed and extracted        -74.7       -2.83      -11.6        32
+================================  =========  ==========  =========  =========
+
+Stage times and peak memory (``build/mcr_slice/reports/runtimes.txt``);
+the trial top t1 ran beside stages 11 and 12 at six threads, which
+slowed them against P (961 s and 1,274 s in R41):
+
+=============  ======  ==========
+stage          s       peak MB
+=============  ======  ==========
+1_synth        85      493
+2 to 7         44      448
+8_place        203     935
+9_cts          89      1,132
+10_groute      161     1,869
+11_route       1,672   13,357
+12_eco         1,797   14,478
+12_eco2        1,480   14,418
+13_final, GDS  3       212
+=============  ======  ==========
+
+Sign-off on Q (``make signoff-slice``, 497 s at eight cores) reads
+SIGNOFF FAIL with 24 checks passed, DRC, LVS, routing, equivalence,
+gate-level simulation and mutants among them:
+
+* slack: setup -74.7 ps at SS on 106 of 10,552 endpoints (2.83 ns),
+  ``u_ingress.release_valid`` to ``u_ingress.remaining[224]``; hold
+  -1.6 ps at SS and -0.03 ps at FF on one endpoint, the ``bc_data[113]``
+  input into ``u_ingress.write_data[113]`` (P: -107.1 ps on 129, hold
+  -15.8 ps at FF on 50).
+* electrical: 32 pins over the slew limit at SS, 8 at TT, 4 at FF, worst
+  360.9 ps at ``_47493_/A1`` (P: 35 at SS, none at TT or FF).
+* ir: VDD 1.03% (7.22 mV at ``clkbuf_0_clk_regs``, 109.9, 51.0 um), VSS
+  0.98%, against the slice's 0.4% share; not worked on in this record.
+* clocks, which P passed: port registers up to 53.8 ps from their mean at
+  SS against 50 (``u_ingress.write_data[84]`` at 407.0 ps, mean 353.2;
+  25 of 1,151 over). The second round split ``clknet_2_0_0_clk_regs``
+  again (63.2 ps at its slowest sink, five buffers), which puts a second
+  split buffer ahead of part of the register tree; the first round had
+  split the same net already. A new pending row holds it. The fix, not yet
+  made: the split leaves alone a net that a round has split, and the port
+  registers' leaves stay at one depth.
+
+3. Flat insertion on a clock-tree database (t1)
+===============================================
+
+``make clock-insertion-cts`` on t1's clock-tree database and Q's (placement
+estimates, SS with 5% OCV, ``build``-external folder): insertion 682.3 ps at
+``u_regs.egress_empty_seen`` (limit 600), skew 139.5 ps and 202.0 ps with
+OCV (limit 100). The slice clock pins arrive at 273.0 to 277.0 ps (4.0 ps
+apart), each slice's registers spread 91.0 ps, and 834 top sinks lie
+outside the slices' window of 542.8 to 637.9 ps, the farthest 91.9 ps from
+its middle; hclk passes (228.0 ps, skew 14.2 ps). R31's routed figures were
+954.6 ps and 483.4 ps. With the top registers inside the slices' window,
+the skew would still be the slices' own spread, 91 ps before OCV: the
+insertion limit now rests on the top's late registers, the skew limit on
+the slice's tree.
+
+4. The top's ECO stage, and its test on t1
+==========================================
+
+``flow/top/eco.tcl`` (stage 10b, between detailed routing and fill) reads
+the routed database and its extraction, which ``flow/slice/extract.tcl``
+writes in a session of its own, and then:
+
+1. splits every clock net whose slowest sink is over 60 ps at SS, as the
+   slice's stage does, except the trunk: a net that reaches a port, a
+   slice or a ``clkbuf_trunk_*`` or ``clkbuf_north_*`` buffer is left
+   alone;
+2. repairs slew (``repair_design``), then splits each signal net still over
+   288 ps (90% of the limit) by location, in groups of up to 60 um, and
+   gives a net whose sinks all lie near its driver one buffer for all of
+   them;
+3. repairs setup (10 ps margin) and hold (10 ps margin, 40% buffer
+   allowance, only where setup allows), as global routing does;
+4. moves repair cells off the slices, lets only new and resized cells move
+   in legalisation, removes the wires of the edited nets and their
+   neighbours', routes those globally, then removes every signal wire and
+   routes the whole top again on the guides, with no cap on the router's
+   iterations; writes ``10_eco.odb`` and extracts it again for its report.
+
+Its procedures are in ``flow/eco_lib.tcl``; the slice's stage still carries
+its own copies of the clock split, the legalisation and the router retry,
+since changing its script would have rerun stage 12 of Q. That duplication
+is open.
+
+On t1, with the global router's parasitics in place of an extraction, two
+faults were found and fixed before Z reached the stage:
+
+* ``repair_design`` found 46 nets over the slew limit, added one buffer and
+  left 108 pins over (its own estimate of the nets it edits is placement's,
+  not the routes'). The signal-net split took them to 51.
+* Reading the parasitics again after the splits, as the slice's stage does,
+  gave each split net, which keeps its name, the wire of the whole net
+  before the split: a scan net of ``u_clamp_north2`` read 482.7 ps at its
+  driver after its split as before it, and 72.3 ps from the estimate. The
+  top's stage reads the extraction once, before any edit. The 51 pins left
+  were nets whose sinks all lie within 20 um of a weak driver (a scan
+  flop's QN driving a wire buffer); one buffer for all their sinks took
+  the count to 0.
+
+On t1 the stage's clock split took 478 buffers on 133 nets; its repair met
+hold (+10.0 ps) but not setup (-120.0 ps, the ``scan_out[0]`` output from
+``u_credit_route.g_lane[3].card_pipe[1]``). Its detailed route, from
+scratch since t1 had no detailed routes, went from 23,541 to 972
+violations in eight iterations and was stopped to leave memory to Z.
