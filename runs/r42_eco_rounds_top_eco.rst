@@ -152,3 +152,95 @@ hold (+10.0 ps) but not setup (-120.0 ps, the ``scan_out[0]`` output from
 ``u_credit_route.g_lane[3].card_pipe[1]``). Its detailed route, from
 scratch since t1 had no detailed routes, went from 23,541 to 972
 violations in eight iterations and was stopped to leave memory to Z.
+
+5. The top rebuilt on Q's views (Z), with its ECO stage
+=======================================================
+
+Stage times and peak memory (``build/mcr_top/reports/runtimes.txt``):
+views 111 s (three corners, 0.9 GB each), synthesis 49 s, floorplan to
+grid 54 s, placement 241 s (1.2 GB), clock trees 231 s (1.8 GB), global
+routing with repair 561 s (3.7 GB), detailed routing 2,363 s at twelve
+threads (20.9 GB; the CI run and, early on, the slice's sign-off ran
+beside it), the ECO stage 41 s of extraction and 2,346 s at twelve
+threads (24.7 GB), fill and hand-off 30 s.
+
+After the tree the slice pins are clocked at 268.5 to 271.8 ps, the top's
+registers from 210.3 to 765.2 ps, the north clamp copies at 586.4 to
+601.5 ps (638 clock buffers). Global routing at SS: -102.4 ps, TNS
+-3.09 ns, hold -96.2 ps, 312 slew pins; repaired -96.6 ps, -0.19 ns,
++10.0 ps, 9; routed again -121.9 ps, -0.81 ns, -53.5 ps, 66. The detailed
+router ended with no violation (Y of R41 kept one).
+
+The ECO stage (``build/mcr_top/reports/10_eco.txt``):
+
+==================================  =========  ==========  =========  =========
+Z, ECO stage at SS / FF              WNS (ps)   TNS (ns)    hold (ps)  slew pins
+==================================  =========  ==========  =========  =========
+routes, extracted                      -42.0      -0.74       -68.0       217
+clock nets split (375 on 98)           -83.9      -1.16       -54.4       215
+slew repaired (repair_design)          -69.4      -1.10       -54.4        20
+signal nets split (190 on 174)         -68.0      -1.01       -54.4         0
+repaired (estimates)                   -43.3      -0.08       +10.0         0
+routed again (0 violations), extracted -42.6      -0.15       -18.9        42
+==================================  =========  ==========  =========  =========
+
+9,264 nets were edited or neighbours of an edited cell; the router's
+iterations went from 12,961 violations to none. After the stage the worst
+setup paths are input ports into port registers (``fcr_valid[3]`` into
+``u_credit_route.edge_valid[3]``, -42.6 ps; ``tm_ready`` into the enable of
+``u_egress.u_tm_gate``, -41.7 ps), whose budgets count from the port
+registers' clock mean, and the worst hold paths are between egress slot
+registers (``u_egress.g_slot[2].beat1[23]`` to ``g_slot[0].beat1[23]``,
+-18.9 ps at FF), which the repair met on estimates (+10.0 ps).
+
+6. Flat timing on Z and Q
+=========================
+
+``make flat-timing`` on the sign-off runs' netlists and SPEF (both levels
+linked flat in OpenSTA, each slice's SPEF by path):
+
+======  ======  =========  ==========  =====  =========  ==========  =====
+mode    corner  setup ps   setup TNS   fails  hold ps    hold TNS    fails
+======  ======  =========  ==========  =====  =========  ==========  =====
+func    SS        -74.3    -11,235.1    429       9.4         0.0      0
+func    FF         87.6          0.0      0     -18.9      -793.5    206
+sw_off  SS        -74.3    -11,235.1    429       9.4         0.0      0
+sw_off  FF         87.6          0.0      0     -18.9      -793.5    206
+shift   SS        428.1          0.0      0       9.4         0.0      0
+shift   FF        611.1          0.0      0     -18.9      -793.5    206
+======  ======  =========  ==========  =====  =========  ==========  =====
+
+The worst setup paths are the slice's own (``u_sliceN/u_ingress.release_valid``
+to ``remaining[224]``, -74.3 ps in each of the four slices, as in the
+slice's sign-off); the worst hold path is the top's own egress slot path
+(-18.9 ps). Every boundary class passes setup at SS in func: broadcast
++40.0 ps, admission +116.9 ps, transmit +216.8 ps, credit +310.8 ps,
+configuration +158.7 ps. R31 read -622.6 ps (configuration) and -94.2 ps
+(admission) at these boundaries, and hold -210.3 ps on 3,168 endpoints.
+
+7. Flat clock insertion on Z and Q
+==================================
+
+``make clock-insertion`` (SS, 5% OCV, the sign-off runs' netlists and
+SPEF):
+
+* clk insertion 747.3 ps at ``u_cfg_west.next_valid[0]`` (limit 600; R31:
+  954.6 ps); skew 203.8 ps, 255.3 ps with OCV (limit 100; R31: 483.4 and
+  533.8 ps).
+* The slice clock pins arrive at 328.2 to 354.1 ps (25.9 ps apart, plan
+  20). At the tree, with estimates, they were 268.5 to 271.8 ps: the routed
+  trunk adds 60 to 82 ps. R31's routed pins were 369.7 to 545.7 ps.
+* Each slice's registers spread 103.1 ps (plan 30), and the slices' window
+  is 608.2 to 738.0 ps: the slices' own latest registers are past the
+  600 ps limit, so the insertion limit cannot be met by the top's
+  registers alone. 1,205 top sinks lie outside that window, the farthest
+  129.7 ps from its middle.
+* hclk passes: 241.1 ps, skew 19.5 ps, 38.4 ps with OCV.
+
+On t1's clock-tree database with estimates (section 3) the same script
+read 682.3 ps and 139.5 ps: routes add about 65 ps to insertion and 64 ps
+to skew. What is left is the trunk's routed delay and, above all, the
+depth of the slice's own tree (about 280 ps from its pin to its first
+registers and 103 ps of spread); the derivation of both that the plan
+asks for is not yet made.
+
