@@ -112,3 +112,4 @@ that of its own cells in the south and clamp strips.
 * R39, top strip capacity and repair at global routing: ``r39_top_groute_repair.rst``
 * R40, slice clock routes on M6 and the ECO reroute, top scan stitching and clamp fences, the top routed clean: ``r40_clock_layers_scan_fences.rst``
 * R41, slice views with wires, the ECO stage's clock split, both levels rebuilt from a clean checkout and through sign-off: ``r41_views_rebuild_signoff.rst``
+* R42, a second slice ECO round in the flow, the top's post-route ECO stage, both levels rebuilt and through sign-off, flat timing and insertion: ``r42_eco_rounds_top_eco.rst``

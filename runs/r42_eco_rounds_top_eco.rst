@@ -19,8 +19,13 @@ R42 A second slice ECO round in the flow; a post-route ECO stage at the top
   database (``make clock-insertion-cts``), and the new ECO stage on its
   global-routing database, with the global router's parasitics in place
   of an extraction, as a test of the script (section 4).
-* Z: the top from RTL on Q's routed views, ``make top-gds`` at six threads
-  and twelve for detailed routing and the ECO stage (section 5).
+* Z: the top from RTL at 3b35ad4 on Q's routed views, ``make top-gds`` at
+  six threads and twelve for detailed routing and the ECO stage (section 5).
+* Flat timing, flat insertion and utilization (``make flat-timing``,
+  ``clock-insertion``, ``utilization``) on the two sign-off runs' outputs,
+  beside the top's sign-off.
+* CI on a clean clone of 5a2854b: CI PASS in 990 s, beside Z's detailed
+  routing.
 * Sign-off: ``signoff run`` on Q (``make signoff-slice``, eight cores) and
   on Z (fourteen cores), each in its own output folder.
 
@@ -244,3 +249,60 @@ depth of the slice's own tree (about 280 ps from its pin to its first
 registers and 103 ps of spread); the derivation of both that the plan
 asks for is not yet made.
 
+8. The top's whole sign-off on Z
+================================
+
+``signoff run signoff/mcr_top.toml --record -j 14`` took 4,759 s (LVS at
+1,287 s, DRC at 2,210 s, IR at 3,270 s, the routing check last at
+4,747 s), with the flat scripts of sections 6 and 7 and the utilization
+script beside it. It reads SIGNOFF FAIL with 23 checks passed:
+
+* routing passes every item; the run fails only on the pending row of
+  Y's router violation, which Z no longer has (``nothing fails under the
+  pending row mcr_top:routing``). The row is removed after the run.
+* DRC and LVS pass, as on Y; IR passes: VDD_SW 1.82% (12.8 mV at
+  ``u_slice3``), VDD 1.41%, VSS 1.33% against the top's 2.0% share.
+* clocks: the clock slew item now passes (Y: 171.7 ps at TT on 256 pins);
+  the port registers sit up to 110.4 ps from their mean at SS (22 of
+  1,851 over 50 ps; ``u_credit_route.g_lane[0].card_pipe[2]`` at
+  701.7 ps, mean 591.4), 102.4 ps at TT and 99.1 ps at FF (Y: 210.7 ps).
+* slack, in func, sw_off and shift alike: setup -14.2 ps at SS on 3 of
+  22,700 endpoints (21 ps in all), ``u_egress.first_partial[13]`` into the
+  enable of ``u_egress.g_slot[2].u_beat1_gate``; output setup -34.9 ps on
+  ``scan_out[0]``; hold -5.5 ps at TT on 5 and -18.9 ps at FF on 172
+  endpoints (0.79 ns in all), egress slot scan inputs (Y: -37.5 ps,
+  -56.8 ps, -53.8 ps on 698).
+* electrical: 42 pins over the slew limit at SS, 1 at TT and 3 at FF,
+  worst 351.9 ps at ``wire51474/A`` (Y: 217, 21 and 9, worst 538.9 ps).
+* mutants: 26 of 30 (passes) and 13 of 20 in control logic, as in R36.
+* levels: the slice's sign-off of Q reads SIGNOFF OPEN.
+
+Utilization (``make utilization`` on the two runs): the slice is at 56.3%
+of its core less the macros after two ECO rounds, 0.3 points outside the
+band of 54% within 2; SLVT 11.8% (slice), 2.5% (top), 8.6% (chip).
+
+9. Pictures
+===========
+
+``img/r42_slice_map_q.png`` (``make slice-map`` on Q) and
+``img/r42_top_map_z.png`` (``make top-map`` on Z): logic grey, flops blue,
+clock cells red, SRAMs navy, the slices cyan and clock wires orange.
+
+10. Open after this record
+==========================
+
+* The slice's clock split is to leave alone a net that a round has split
+  and keep the port registers' leaves at one depth (section 2), and the
+  slice's stage is to use ``flow/eco_lib.tcl`` (its copies are duplicates
+  of the library's procedures); neither was run here.
+* The slice's ECO re-reads its extraction after its clock split, which
+  gives each split net its old, whole wire (section 4); the top's stage
+  does not. Not yet changed in the slice's script.
+* The top's hold repair meets on estimates and loses 29 ps on the new
+  routes; a second top round, like the slice's, was not tried.
+* Clock insertion and skew (section 7), the port registers of both levels,
+  the slice's IR drop and the top's control mutants stay open.
+* One clean ``make signoff`` was not timed end to end; on this machine the
+  slice to GDS took 1 h 43 min with the trial top beside it, the top to
+  GDS 1 h 40 min with CI and the slice's sign-off beside it, and the top's
+  sign-off 79 min at fourteen cores.

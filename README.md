@@ -10,7 +10,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 Since then: the slice on the outline that the locked limits give as the goal, with its M5 straps at half pitch for IR, kept 361 router violations in one lane channel and fell to -377.5 ps of routed setup, and its ECO stage stopped (R33); with the pitch back at 5.4 um it routes to one violation but reads -566.6 ps on its extracted routes, mostly clock skew inside the slice and long wires, and the ECO stage stops the same way (R37), so R28 stays the slice of record. Trials of the top's clock stage and south strip to global routing (R34, R35, on early slice views) found why the top's registers are clocked about 500 ps after the pin and its SRAMs up to 822.8 ps, fixed the SRAM and far-register feeds (hold after repair from -115.0 to +7.7 ps) and moved each table's SRAMs beside the logic that reads them and off the strip's buses, which cut the global router's overflow from 10,106 to 1,279; no layout of either level was routed on the new flow. The top draw's mutant score reaches 26 of 30 (R36).
 
-Latest runs (R41): the slice views now carry the extracted wires, which the timer had never read (on run M the SS register mean was 201.0 ps without them and is 315.3 ps with them), and the slice ECO stage splits slow clock nets by location before its repair. Rebuilt from a clean checkout, the slice (run P) routes clean and, after its ECO stage, its whole sign-off reads SIGNOFF OPEN with 25 checks passed, clocks among them now, and setup -107.1 ps on 129 endpoints, hold -15.8 ps, 35 slew pins and IR 1.04% (VDD) and 0.99% (VSS) open (R41, 8f9afd2). The top (run Y, on P's views, with the receive clock gate opening on a register) routes with one kept violation, and its whole sign-off passes 21 checks, DRC, LVS and IR (VDD_SW 1.82%, VDD 1.40%, VSS 1.44%) among them; setup -37.5 ps on 25 endpoints, hold -53.8 ps at FF on 698, 217 slew pins, port registers up to 210.7 ps from the mean and the router's one violation stay open, with no repair after detailed routing at the top (R41, b69222b). Earlier: R40, the slice's clock routes on M6 and the ECO reroute, the top's scan stitching and fences.
+Latest runs (R42): both levels were rebuilt from a clean checkout. The slice flow now runs its ECO stage twice (stage 12b): run Q reads setup -74.7 ps on 106 endpoints, hold -1.6 ps on one input, 32 slew pins and IR 1.03% (VDD) at its whole sign-off, SIGNOFF OPEN with 24 checks passed; its port registers, which passed on R41's run P, now sit up to 53.8 ps from their mean, because the second round split a register-tree net again (R42, 20ced37). The top has a post-route ECO stage (stage 10b: clock and signal nets split by location, slew, setup and hold repair, legalisation of new cells alone, a full reroute on the guides). Run Z routes with no violation, and its whole sign-off passes 23 checks, DRC, LVS, routing, IR and the clock slew among them; it reads setup -14.2 ps on 3 endpoints, output -34.9 ps on `scan_out[0]`, hold -18.9 ps at FF on 172, 42 slew pins and port registers up to 110.4 ps from their mean (R42). Its only failure is the stale pending row of the router violation that Z no longer has, removed after the run. Flat timing of both levels passes every boundary class (R31: -622.6 ps); it misses only inside the slices (-74.3 ps) and on the top's hold (-18.9 ps). Flat insertion is 747.3 ps and skew 203.8 ps (R31: 954.6 and 483.4): the slices' own latest registers are already at 738.0 ps. Earlier: R41, the slice views with their wires and the ECO's clock split.
 
 ## Targets and results
 
@@ -18,25 +18,25 @@ Each figure below names the run record in `runs/` that made it. Timing figures a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz | WNS -107.1 ps at SS on 129 of 10,552 endpoints on the goal outline, routed clean, after the ECO stage (R41, run P); a second ECO round as a trial reached -74.7 ps (R41); -83.3 ps on 57 endpoints on the larger outline of R28 | R41, 8f9afd2; R28, f49ad7f |
-| Core clock, top | 1.0 GHz | WNS -37.5 ps at SS on 25 of 22,700 endpoints, TNS -0.27 ns, routed, no repair after detailed routing (an egress clock gate enable); output setup -56.8 ps on 2 (`scan_out[0]`) (R41, run Y); flat timing not run on it, -622.6 ps on R30 (R31) | R41, b69222b; R31 |
+| Core clock, slice | 1.0 GHz | WNS -74.7 ps at SS on 106 of 10,552 endpoints on the goal outline, routed clean, after two ECO rounds (R42, run Q); -107.1 ps after one (R41) | R42, 20ced37 |
+| Core clock, top | 1.0 GHz | WNS -14.2 ps at SS on 3 of 22,700 endpoints (an egress clock gate enable), output setup -34.9 ps on `scan_out[0]`, after the post-route ECO stage (R42, run Z); flat: -74.3 ps, all inside the slices, every boundary class met (R42) | R42, 3b35ad4 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
 | First beat in to first copy out | 16 cycles at most | 13 | bench `latency`, c3e2e79 |
 | Slice cells (estimate) | about 27,000 | 27,088 without buffers and ties (`QUEUE_DEPTH` 15) | R01, 89df71c |
 | Top cells (estimate) | about 18,000 | 32,229 synthesized | R05, 39a5cc1 |
-| Slice utilization | 54% at RTL freeze | 53.8% placed, 56.6% routed (R28 outline); 52.1% placed on the 54% outline | R26, R31, R33 |
-| SLVT share | 32% of cells at most | 10.7% (slice), 1.6% (top), 8.0% over the chip, routed | R31 |
-| Static IR drop, top share | 2.0% | VDD_SW 1.82%, VDD 1.40%, VSS 1.44% on the routed top of run Y (R41); R30: 1.74%, 1.54%, 1.38% (R31) | R41, b69222b |
-| Static IR drop, slice share | 0.4% | VDD 1.04%, VSS 0.99% on the goal outline (R41, run P); VDD 0.82%, VSS 0.70% on R28's outline | R41, 8f9afd2; R28, f49ad7f |
-| Insertion delay | 600 ps at most | 954.6 ps from the `clk` pin to a slice SRAM, flat with extracted parasitics; the slice clock pins arrive 370 to 546 ps after the pin | R31 |
-| Clock skew | 100 ps at most | 483.4 ps, 533.8 ps with OCV, flat; 88.6 ps inside each slice, whose port registers are within 50 ps of the mean | R31, R28 |
-| Hold at FF | met | slice -15.8 ps on 50 endpoints after the ECO stage (R41, run P); top -53.8 ps on 698 endpoints (egress table write data and egress scan inputs), routed, no repair after detailed routing (R41, run Y) | R41 |
+| Slice utilization | 54% at RTL freeze | 56.3% routed on the 54% outline after two ECO rounds (R42, run Q), 0.3 points outside the 2-point band; 53.8% placed, 56.6% routed on R28's outline | R42, R26, R31 |
+| SLVT share | 32% of cells at most | 11.8% (slice), 2.5% (top), 8.6% over the chip, routed (runs Q and Z) | R42 |
+| Static IR drop, top share | 2.0% | VDD_SW 1.82%, VDD 1.41%, VSS 1.33% on the routed top of run Z (R42); R30: 1.74%, 1.54%, 1.38% (R31) | R42, 3b35ad4 |
+| Static IR drop, slice share | 0.4% | VDD 1.03%, VSS 0.98% on the goal outline (R42, run Q); VDD 0.82%, VSS 0.70% on R28's outline | R42, 20ced37; R28, f49ad7f |
+| Insertion delay | 600 ps at most | 747.3 ps from the `clk` pin, flat with extracted parasitics; the slice clock pins arrive 328.2 to 354.1 ps after the pin and the slices' registers up to 738.0 ps (R42, runs Z and Q) | R42 |
+| Clock skew | 100 ps at most | 203.8 ps, 255.3 ps with OCV, flat; 103.1 ps inside each slice (R42) | R42 |
+| Hold at FF | met | slice -0.03 ps on one input endpoint after two ECO rounds (R42, run Q); top -18.9 ps on 172 endpoints (egress slot scan inputs) after its ECO stage (R42, run Z) | R42 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20; the seven control survivors argued unreachable | R36, bd40bad |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
 
-What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew, whose flat figures (954.6 ps, 483.4 ps) are still those of R31, as the flat scripts were not run on run Y; the top's register clocks spread from 215.4 to 757.6 ps after the tree (R41) and its port registers sit up to 210.7 ps from their mean; the top has no repair after detailed routing, which leaves its setup (-37.5 ps), hold at FF (-53.8 ps), 217 slew pins and one router violation (R41); the slice's setup (-107.1 ps), which its ECO repair meets on estimates and loses on the new routes; and the slice's IR drop (1.04%), which was not worked on in R41.
+What is open is listed in `signoff/pending`, one row a check, with its figure and cause. The largest items are the clock insertion and skew (747.3 ps and 203.8 ps flat on runs Z and Q): the slice clock pins arrive at 328 to 354 ps and each slice's own tree takes about 280 ps to its first registers and spreads them over 103 ps, so the trunk and the slice tree need the stage derivation that the plan asks for; the top's port registers (up to 110.4 ps from their mean); the slice's setup (-74.7 ps), which each ECO round meets on estimates and loses in part on its new routes; the slice's IR drop (1.03%, not worked on); the slice's port registers after the second ECO round (53.8 ps against 50); and the top's hold at FF (-18.9 ps) and 42 slew pins after its ECO stage (R42).
 
 ## RTL freeze
 
