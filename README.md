@@ -4,7 +4,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 ![Routed slice (R28): the nine SRAMs in a row with the lane channels between them, the bands north and south](runs/img/r28_slice_routed.png)
 
-![Routed top (R30): the four slices in a row over the south strip, whose SRAMs sit at the west end and the middle](runs/img/r30_top_routed.png)
+![Routed top (R42, run Z): the four slices in a row (cyan) over the south strip, its SRAMs (navy), cells and clock wires (orange)](runs/img/r42_top_map_z.png)
 
 **Status: first full pass complete, not signed off.** RTL is frozen at commit aa68c13 (section below). The slice routes with no violations, and its whole sign-off run passes 20 checks, DRC, LVS and routing among them, and leaves IR, slack, one clock pin's slew and slew on 407 pins open (R28). A first trial of a post-route ECO on that slice, not yet a flow stage, brings setup to -30.2 ps on 12 endpoints, hold to +3.8 ps and the slew misses to 6, with clean routes (R32). The top was laid out again on the clean slice, and its router keeps 407 violations after seven iterations, all in the south strip (R30). Its whole sign-off run, DRC included, finished for the first time (R31): 22 checks pass once five stale pending rows are removed, IR among them (VDD 1.54%, VDD_SW 1.74%, VSS 1.38%, with each slice's own 38.95 mW), and slack, clocks, electrical, routing (411 markers), LVS (91 shorts), DRC (60 markers), levels and mutants are open. Every open item stands in `signoff/pending` with its figure and cause.
 
