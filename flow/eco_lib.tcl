@@ -2,9 +2,11 @@
 # eco_lib.tcl: procedures of a post-route ECO stage
 # ============================================================================
 
-# The top's ECO stage (flow/top/eco.tcl) sources these. They are the slice
-# ECO's steps (flow/slice/eco.tcl, R38 to R41) written as procedures; the
-# slice's own script still carries them inline.
+# The post-route ECO stages of both levels (flow/slice/eco.tcl and
+# flow/top/eco.tcl) source these. ::eco_name_prefix, empty unless the caller
+# sets it, starts the name of every cell and net that a split adds, so that a
+# second round's names do not collide with the first's.
+if {![info exists ::eco_name_prefix]} { set ::eco_name_prefix "" }
 
 # Slack, negative slack and slew count, appended to a report
 proc eco_summary {file title} {
@@ -60,9 +62,14 @@ proc eco_clock_groups {sinks span} {
 # Every clock net whose slowest sink at the slow corner is over LIMIT (ps)
 # gets its sinks split by location into groups of at most SPAN um; each group
 # that does not sit within REACH um of the driver gets a buffer at its centre,
-# or for a lone sink half way from the driver. KEEP names a procedure that
-# returns 1 for a net to leave alone. Returns one line for each net split and
-# leaves the number of buffers in ::eco_split_buffers.
+# or for a lone sink half way from the driver. A net whose sinks are all
+# clock buffers or inverters (a level above the leaves) gets a buffer for
+# every group, near the driver too, so that every leaf below it stays at one
+# depth: on slice run Q a split that buffered four of five groups of
+# clknet_2_0_0_clk_regs put port registers 53.8 ps from their mean (R42).
+# KEEP names a procedure that returns 1 for a net to leave alone. Returns one
+# line for each net split and leaves the number of buffers in
+# ::eco_split_buffers.
 proc eco_split_clock_nets {block limit span reach keep} {
   set nets {}
   foreach net [$block getNets] {
@@ -89,6 +96,26 @@ proc eco_split_signal_nets {block limit span reach small large} {
   return [eco_split_nets $nets $limit $span $reach slew $small $large]
 }
 
+# 1 if every sink of NET is a clock buffer or inverter
+proc eco_drives_clock_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { return 0 }
+  }
+  return 1
+}
+
+# 1 if a split of an earlier round left a buffer at NET's driver or sinks:
+# such a net is not split again (R42: the slice's second round split
+# clknet_2_0_0_clk_regs a second time). insert_buffer names a lone sink's
+# buffer itself, so the sinks' masters are not enough, and the names are read.
+proc eco_split_before {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match *_split_* [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+
 proc eco_split_nets {nets limit span reach kind small large} {
   set span  [ord::microns_to_dbu $span]
   set reach [ord::microns_to_dbu $reach]
@@ -110,20 +137,22 @@ proc eco_split_nets {nets limit span reach kind small large} {
     lassign $driver driver_x driver_y
     set groups [eco_clock_groups $sinks $span]
     set buffers 0
+    set net_reach $reach
+    if {$kind eq "clock" && [eco_drives_clock_buffers $net]} { set net_reach -1 }
     foreach group $groups {
       set x 0
       set y 0
       foreach sink $group { incr x [lindex $sink 1]; incr y [lindex $sink 2] }
       set x [expr {$x / [llength $group]}]
       set y [expr {$y / [llength $group]}]
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= $reach} continue
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $net_reach} continue
       if {[llength $group] == 1} {
         set x [expr {($x + $driver_x) / 2}]
         set y [expr {($y + $driver_y) / 2}]
       }
       incr buffers
       incr ::eco_split_buffers
-      set name ${kind}_split_$::eco_split_buffers
+      set name $::eco_name_prefix${kind}_split_$::eco_split_buffers
       set cell [expr {[llength $group] > 8 ? $large : $small}]
       insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
         -load_pins [lmap sink $group {eco_iterm_pin [lindex $sink 0]}] \
@@ -144,7 +173,7 @@ proc eco_split_nets {nets limit span reach kind small large} {
       set y [expr {($y / [llength $sinks] + $driver_y) / 2}]
       incr buffers
       incr ::eco_split_buffers
-      set name ${kind}_split_$::eco_split_buffers
+      set name $::eco_name_prefix${kind}_split_$::eco_split_buffers
       insert_buffer -buffer_cell [expr {[llength $sinks] > 8 ? $large : $small}] \
         -net [get_nets [$net getName]] \
         -load_pins [lmap sink $sinks {eco_iterm_pin [lindex $sink 0]}] \

@@ -113,7 +113,7 @@ $(SLICE_DIR)/11_route.odb: $(SLICE_STAMPS)/11_route.sha256
 # extract.tcl runs in a session of its own, so that the database that eco.tcl
 # writes holds no parasitics.
 $(SLICE_STAMPS)/12_eco.sha256: $(SLICE_DIR)/11_route.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_SCRIPTS)/eco.tcl $(SLICE_SCRIPTS)/extract.tcl $(SLICE_LATE))
+	$(call content_stamp,$@,$< $(SLICE_SCRIPTS)/eco.tcl flow/eco_lib.tcl $(SLICE_SCRIPTS)/extract.tcl $(SLICE_LATE))
 $(SLICE_DIR)/12_eco.odb: $(SLICE_STAMPS)/12_eco.sha256
 	$(call run_logged,$(SLICE_DIR)/logs/12_eco_extract.log,$(SLICE_RUNTIMES),env EXTRACT_DB=$(SLICE_DIR)/11_route.odb EXTRACT_SPEF=$(SLICE_DIR)/12_eco_before.spef $(OPENROAD) $(SLICE_SCRIPTS)/extract.tcl)
 	$(call run_logged,$(SLICE_DIR)/logs/12_eco.log,$(SLICE_RUNTIMES),$(OPENROAD) $(SLICE_SCRIPTS)/eco.tcl)
@@ -127,11 +127,11 @@ $(SLICE_DIR)/12_eco.odb: $(SLICE_STAMPS)/12_eco.sha256
 # after its write_db, as its starting parasitics.
 ECO2_DIR := $(SLICE_DIR)/eco2
 $(SLICE_STAMPS)/12_eco2.sha256: $(SLICE_DIR)/12_eco.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_DIR)/12_eco_after.spef $(SLICE_SCRIPTS)/eco.tcl $(SLICE_LATE))
+	$(call content_stamp,$@,$< $(SLICE_DIR)/12_eco_after.spef $(SLICE_SCRIPTS)/eco.tcl flow/eco_lib.tcl $(SLICE_LATE))
 $(ECO2_DIR)/12_eco.odb: $(SLICE_STAMPS)/12_eco2.sha256
 	@mkdir -p $(ECO2_DIR)
 	cp $(SLICE_DIR)/12_eco_after.spef $(ECO2_DIR)/12_eco_before.spef
-	$(call run_logged,$(SLICE_DIR)/logs/12_eco2.log,$(SLICE_RUNTIMES),env ECO_SOURCE=$(SLICE_DIR)/12_eco.odb ECO_DIR=$(ECO2_DIR) ECO_LOG=$(SLICE_DIR)/logs/12_eco2.log $(OPENROAD) $(SLICE_SCRIPTS)/eco.tcl)
+	$(call run_logged,$(SLICE_DIR)/logs/12_eco2.log,$(SLICE_RUNTIMES),env ECO_SOURCE=$(SLICE_DIR)/12_eco.odb ECO_DIR=$(ECO2_DIR) ECO_PREFIX=eco2_ ECO_LOG=$(SLICE_DIR)/logs/12_eco2.log $(OPENROAD) $(SLICE_SCRIPTS)/eco.tcl)
 
 # ---- 13: hand-off database, DEF, netlist and GDS -----------------------------------
 $(SLICE_STAMPS)/final.sha256: $(ECO2_DIR)/12_eco.odb FORCE

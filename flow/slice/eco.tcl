@@ -26,38 +26,13 @@ set block [ord::get_db_block]
 # in a session of its own, so that no parasitics are stored in the database
 # that this stage writes.
 
-# ---- Reports and snapshots ---------------------------------------------------
-proc summary {file title} {
-  set report [open $file a]
-  puts $report $title
-  puts $report [format "  worst setup slack (slow)   %8.1f ps" [sta::worst_slack -max]]
-  puts $report [format "  total negative slack       %8.1f ps" [sta::total_negative_slack -max]]
-  puts $report [format "  worst hold slack (fast)    %8.1f ps" [sta::worst_slack -min]]
-  puts $report [format "  pins over the slew limit   %8d" [sta::max_slew_violation_count]]
-  close $report
-}
-proc placement {block} {
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
-  return $cells
-}
-proc connections {block} {
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-  }
-  return $nets
-}
+source [file join $here .. eco_lib.tcl]
+# A second round's new cells and nets carry its own prefix.
+set ::eco_name_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : ""}]
 
 remove_fillers
-set before [placement $block]
-set wiring [connections $block]
+set before [eco_placement $block]
+set wiring [eco_connections $block]
 
 # ---- Clock sinks far from their leaf -----------------------------------------
 # Sink clustering left a register on a leaf buffer across the slice
@@ -113,14 +88,17 @@ foreach line $moved_sinks { puts "  $line" }
 
 # ---- Parasitics --------------------------------------------------------------
 # Placement estimates first, then the extraction over them: untouched nets keep
-# the extracted values, and every net that repair edits is estimated again from
-# placement. Both go after the edits above, or repair stops with EST-0104.
+# the extracted values, and every net that the edits below create or change is
+# estimated again from placement. Both go after the sink moves above, or repair
+# stops with EST-0104. The extraction is read this once: read again after the
+# clock split, as rounds up to R42 did, it gives each split net, which keeps
+# its name, the wire of the whole net before the split.
 estimate_parasitics -placement
 read_spef -corner slow $out/12_eco_before.spef
 read_spef -corner fast $out/12_eco_before.spef
 
 file delete $reports/12_eco.txt
-summary $reports/12_eco.txt "extracted, clock sinks moved"
+eco_summary $reports/12_eco.txt "extracted, clock sinks moved"
 
 # ---- Clock nets with slow edges -------------------------------------------------
 # Run M's routes (R40) left clock nets whose sinks lie far apart:
@@ -130,86 +108,14 @@ summary $reports/12_eco.txt "extracted, clock sinks moved"
 # u_queue.state_clk drove 16 registers in 75 x 47 um (174 ps). Every clock net
 # whose worst sink slew at the slow corner is over the 60 ps that sign-off
 # allows at TT has its sinks split by location, halving the longer side of
-# their box until a group spans at most 30 um (half perimeter). Each group that
-# does not sit at the driver gets a buffer: at its centre, or for a lone sink
-# halfway from the driver, as a repeater. The extraction is read again after
-# the edits: the new nets are estimated from placement.
-set clock_slew_limit   60.0
-set clock_group_span   [ord::microns_to_dbu 30]
-set clock_driver_reach [ord::microns_to_dbu 12]
-
-proc clock_groups {sinks span} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] < 2 || $width + $height <= $span} { return [list $sinks] }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [clock_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
-                 [clock_groups [lrange $sorted $half end] $span]]
-}
-
-proc iterm_pin {iterm} {
-  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
-    lappend clock_nets $net
-  }
-}
-set split_nets {}
-set split_buffers 0
-foreach net $clock_nets {
-  set driver ""
-  set sinks {}
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {[$iterm isOutputSignal]} { set driver [list $x $y]; continue }
-    set slew [get_property [iterm_pin $iterm] slew_max]
-    if {$slew ne "" && $slew > $worst} { set worst $slew }
-    lappend sinks [list $iterm $x $y]
-  }
-  if {$driver eq "" || [llength $sinks] == 0 || $worst <= $clock_slew_limit} continue
-  lassign $driver driver_x driver_y
-  set groups [clock_groups $sinks $clock_group_span]
-  set buffers 0
-  foreach group $groups {
-    set x 0
-    set y 0
-    foreach sink $group { incr x [lindex $sink 1]; incr y [lindex $sink 2] }
-    set x [expr {$x / [llength $group]}]
-    set y [expr {$y / [llength $group]}]
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $clock_driver_reach} continue
-    if {[llength $group] == 1} {
-      set x [expr {($x + $driver_x) / 2}]
-      set y [expr {($y + $driver_y) / 2}]
-    }
-    incr split_buffers
-    incr buffers
-    set cell [expr {[llength $group] > 8 ? "BUFx12f_ASAP7_75t_SL" : "BUFx8_ASAP7_75t_SL"}]
-    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-      -load_pins [lmap sink $group {iterm_pin [lindex $sink 0]}] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
-    # With one load pin insert_buffer keeps its own names, so the new net is
-    # found from the sink.
-    [[lindex $group 0 0] getNet] setSigType CLOCK
-  }
-  if {$buffers} {
-    lappend split_nets [format "%s: %.1f ps at the slowest sink, %d sinks, %d groups, %d buffers" \
-      [$net getName] $worst [llength $sinks] [llength $groups] $buffers]
-  }
-}
+# their box until a group spans at most 30 um (half perimeter); see
+# eco_split_clock_nets for where the buffers go. A net that an earlier round
+# split is left alone (R42).
+set split_nets [eco_split_clock_nets $block 60.0 30 12 eco_split_before]
+set split_buffers $::eco_split_buffers
 puts "clock nets split: [llength $split_nets], buffers added: $split_buffers"
 foreach line $split_nets { puts "  $line" }
-estimate_parasitics -placement
-read_spef -corner slow $out/12_eco_before.spef
-read_spef -corner fast $out/12_eco_before.spef
-summary $reports/12_eco.txt "clock nets split ($split_buffers buffers on [llength $split_nets] nets)"
+eco_summary $reports/12_eco.txt "clock nets split ($split_buffers buffers on [llength $split_nets] nets)"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
   > $reports/12_eco_setup_before.txt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 \
@@ -221,91 +127,18 @@ report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 \
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
-summary $reports/12_eco.txt "repaired, before legalisation"
+eco_summary $reports/12_eco.txt "repaired, before legalisation"
 
 # ---- Legalisation ------------------------------------------------------------
-# Only new and resized cells may move: every other cell is locked for the
-# placer and released after it.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  lassign [dict get $before $name] master location status
-  if {$status ne "PLACED" || $master ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend held $inst
-}
-detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
+# Only new and resized cells may move.
+eco_legalise $block $before
 check_placement -verbose
 
 # ---- Wires of edited nets ----------------------------------------------------
-set after [placement $block]
-set touched [dict create]
-dict for {name entry} $after {
-  if {[dict exists $before $name] &&
-      [lrange [dict get $before $name] 0 1] eq [lrange $entry 0 1]} continue
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
-  }
-}
-# Cells beside a new or moved one lose pin access on untouched nets, and the
-# router then stops with DRT-1231. Their nets are routed again too.
-set bins [dict create]
-set bin_size [ord::microns_to_dbu 10]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
-    dict lappend bins $bx,[expr {[$box yMin] / $bin_size}] $inst
-  }
-}
-# Only cells in the same row, within 0.1 um: a margin of 1 um in every
-# direction took in 21,873 nets on R37's routes.
-set margin [ord::microns_to_dbu 0.1]
-set neighbours 0
-dict for {name entry} $after {
-  if {[dict exists $before $name] &&
-      [lrange [dict get $before $name] 0 1] eq [lrange $entry 0 1]} continue
-  set box [[$block findInst $name] getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] + 1}]
-  set y1 [expr {[$box yMax] - 1}]
-  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
-    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
-      if {![dict exists $bins $bx,$by]} continue
-      foreach other [dict get $bins $bx,$by] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-            [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial]} continue
-          if {![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] 1
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-puts "nets of neighbouring cells: $neighbours"
-dict for {name pins} [connections $block] {
-  if {![dict exists $wiring $name] || [dict get $wiring $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "nets edited: [dict size $touched], wires removed: $destroyed"
+# The nets of new, moved and resized cells, of their row neighbours (pin
+# access) and every net whose pins changed lose their wires.
+set touched [eco_touched_nets $block $before $wiring]
+puts "nets edited: [llength $touched], wires removed: [eco_unwire $block $touched]"
 
 # The global router routes only the nets that have no wires. Its incremental
 # mode is not used: on a database read back from detailed routing it ran the
@@ -326,44 +159,13 @@ global_route -congestion_iterations 10 -allow_congestion -critical_nets_percenta
 # wire is therefore removed, and the detailed router routes the whole slice
 # again on the guides: the global router's new guides for the edited nets,
 # the stored ones for the rest, so untouched nets follow their old paths.
-set unwired 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr unwired
-  }
-}
-puts "wires removed before the detailed route: $unwired"
+puts "wires removed before the detailed route: [eco_unwire $block all]"
 
 # ---- Detailed route and fill -------------------------------------------------
-# A pin that still has no access point stops the router (DRT-1231): its net
-# loses its wires and the route runs again, at most three times. The error
-# that Tcl sees holds only the message's code (R38), so the pin's name is
-# read from the stage's log, which the make recipe writes.
+# A pin left without an access point (DRT-1231) has its net routed again, at
+# most three times (eco_detailed_route).
 set log_file [expr {[info exists ::env(ECO_LOG)] ? $::env(ECO_LOG) : "$dir/logs/12_eco.log"}]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $reports/12_eco_drc.rpt -verbose 1} message]} break
-  set pins {}
-  if {[string match *DRT-1231* $message] && [file exists $log_file]} {
-    set log [open $log_file]
-    foreach line [split [read $log] "\n"] {
-      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} { lappend pins $pin }
-    }
-    close $log
-  }
-  if {$attempt == 3 || [llength $pins] == 0} { error $message }
-  foreach pin [lsort -unique $pins] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ {}} $pin]] }
-    if {$iterm eq "NULL"} { error "DRT-1231 on $pin, which the database does not hold" }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "route attempt $attempt stopped at $pin: its net is routed again"
-  }
-  global_route -congestion_iterations 10 -allow_congestion -critical_nets_percentage 0
-}
+eco_detailed_route $block $log_file -output_drc $reports/12_eco_drc.rpt -verbose 1
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement
@@ -374,7 +176,7 @@ puts $report "routed"
 puts $report [format "  router violations          %8d" $violations]
 puts $report [format "  clock sinks moved          %8d" [llength $moved_sinks]]
 puts $report [format "  clock split buffers        %8d" $split_buffers]
-puts $report [format "  nets rerouted              %8d" [dict size $touched]]
+puts $report [format "  nets rerouted              %8d" [llength $touched]]
 close $report
 write_db $out/12_eco.odb
 
@@ -384,7 +186,7 @@ source $here/extract.tcl
 extract $out/12_eco_after.spef
 read_spef -corner slow $out/12_eco_after.spef
 read_spef -corner fast $out/12_eco_after.spef
-summary $reports/12_eco.txt "routed and extracted again"
+eco_summary $reports/12_eco.txt "routed and extracted again"
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $reports/12_eco_setup_after.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 \
