@@ -164,10 +164,23 @@ $(T)/10_eco.odb: $(TOP_STAMPS)/10_eco.sha256
 	$(call run_logged,$(T)/logs/10_eco_extract.log,$(TOP_RUNTIMES),env EXTRACT_DB=$(T)/10_route_unfilled.odb EXTRACT_SPEF=$(T)/10_eco_before.spef $(OPENROAD_TOP) flow/slice/extract.tcl)
 	$(call run_logged,$(T)/logs/10_eco.log,$(TOP_RUNTIMES),env ECO_LOG=$(T)/logs/10_eco.log openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/eco.tcl)
 
-$(TOP_STAMPS)/10_fill.sha256: $(T)/10_eco.odb FORCE
+# ---- 10c: a second ECO round on the first round's extraction -----------------------
+# Run Z's first round met hold on estimates (+10.0 ps) and read -18.9 ps at FF
+# on its new routes (R42); the slice's second round took its hold from -15.8
+# to -1.6 ps the same way. This round repairs on the first round's closing
+# extraction and leaves alone the clock nets that the first round split.
+TOP_ECO2_DIR := $(T)/eco2
+$(TOP_STAMPS)/10_eco2.sha256: $(T)/10_eco.odb FORCE
+	$(call content_stamp,$@,$< $(T)/10_eco_after.spef $(TOP_SCRIPTS)/eco.tcl flow/eco_lib.tcl $(TOP_LATE))
+$(TOP_ECO2_DIR)/10_eco.odb: $(TOP_STAMPS)/10_eco2.sha256
+	@mkdir -p $(TOP_ECO2_DIR)
+	cp $(T)/10_eco_after.spef $(TOP_ECO2_DIR)/10_eco_before.spef
+	$(call run_logged,$(T)/logs/10_eco2.log,$(TOP_RUNTIMES),env ECO_SOURCE=$(T)/10_eco.odb ECO_DIR=$(TOP_ECO2_DIR) ECO_PREFIX=eco2_ ECO_LOG=$(T)/logs/10_eco2.log openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/eco.tcl)
+
+$(TOP_STAMPS)/10_fill.sha256: $(TOP_ECO2_DIR)/10_eco.odb FORCE
 	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/fill.tcl)
 $(T)/10_route.odb: $(TOP_STAMPS)/10_fill.sha256
-	$(call run_logged,$(T)/logs/10_fill.log,$(TOP_RUNTIMES),env FILL_SOURCE=$(T)/10_eco.odb $(OPENROAD_TOP) $(TOP_SCRIPTS)/fill.tcl)
+	$(call run_logged,$(T)/logs/10_fill.log,$(TOP_RUNTIMES),env FILL_SOURCE=$(TOP_ECO2_DIR)/10_eco.odb $(OPENROAD_TOP) $(TOP_SCRIPTS)/fill.tcl)
 
 # ---- Hand-off database, DEF, netlist and GDS -------------------------------------------
 $(TOP_STAMPS)/final.sha256: $(T)/10_route.odb FORCE
@@ -193,10 +206,10 @@ top-ir:        $(T)/reports/ir_bare_grid.txt
 top-place:     $(T)/7_place.odb
 top-cts:       $(T)/8_cts.odb
 top-groute:    $(T)/9_groute.odb
-top-eco:       $(T)/10_eco.odb
+top-eco:       $(T)/10_eco.odb $(TOP_ECO2_DIR)/10_eco.odb
 top-route:     $(T)/10_route.odb
 top-final:     $(T)/final.odb
 top-gds:       $(T)/final.gds
 top-clean:
-	rm -rf $(T)/orfs $(T)/stamps $(T)/logs $(T)/reports $(T)/*.odb $(T)/*.def $(T)/*.spef $(T)/1_synth.v $(T)/power_sources.toml $(T)/final.* $(T)/scan_chains.txt
+	rm -rf $(TOP_ECO2_DIR) $(T)/orfs $(T)/stamps $(T)/logs $(T)/reports $(T)/*.odb $(T)/*.def $(T)/*.spef $(T)/1_synth.v $(T)/power_sources.toml $(T)/final.* $(T)/scan_chains.txt
 	rm -rf $(VIEWS_DIR)

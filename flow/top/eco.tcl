@@ -11,15 +11,19 @@
 # endpoints, 217 slew pins and clock slew of 171.7 ps at TT, after a last
 # repair at global routing.
 set top_dir $::env(TOP_DIR)
-set reports $top_dir/reports
+# A second round (10c) reads the first round's database and writes to ECO_DIR.
+set source_db [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "$top_dir/10_route_unfilled.odb"}]
+set out [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : $top_dir}]
+set reports $out/reports
 file mkdir $reports
-read_db $top_dir/10_route_unfilled.odb
+read_db $source_db
 source flow/top/corners.tcl
 set ::clock_tree_built 1
 read_top_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/eco_lib.tcl
+set ::eco_name_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : ""}]
 source flow/top/strips.tcl
 set block [ord::get_db_block]
 set before [eco_placement $block]
@@ -33,13 +37,9 @@ set wiring [eco_connections $block]
 # its name, the wire of the whole net before the split (a scan net of
 # u_clamp_north2 read 482.7 ps at its driver after its split as before it, and
 # 72.3 ps from the estimate; 73 pins over the limit against 51, R42).
-proc parasitics {} {
-  global top_dir
-  estimate_parasitics -placement
-  read_spef -corner slow $top_dir/10_eco_before.spef
-  read_spef -corner fast $top_dir/10_eco_before.spef
-}
-parasitics
+estimate_parasitics -placement
+read_spef -corner slow $out/10_eco_before.spef
+read_spef -corner fast $out/10_eco_before.spef
 file delete $reports/10_eco.txt
 eco_summary $reports/10_eco.txt "routed and extracted"
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
@@ -54,9 +54,10 @@ report_check_types -max_slew -max_capacitance -violators > $reports/10_eco_drv_b
 # of at most 30 um, each away from the driver with a buffer of its own. The
 # trunk from the clock pin to the four slice pins and the north riser keep
 # their drawn, balanced stages: a net that reaches a port, a slice or one of
-# their buffers is left alone.
+# their buffers is left alone, as is a net that a first round split.
 proc trunk_net {net} {
   if {[llength [$net getBTerms]] > 0} { return 1 }
+  if {[eco_split_before $net]} { return 1 }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} { return 1 }
@@ -129,14 +130,14 @@ puts $report [format "  clock split buffers        %8d" $split_buffers]
 puts $report [format "  slew split buffers         %8d" $slew_buffers]
 puts $report [format "  nets rerouted              %8d" [llength $touched]]
 close $report
-write_db $top_dir/10_eco.odb
+write_db $out/10_eco.odb
 
 # ---- Result, extracted again --------------------------------------------------
 # After write_db, so the stored database holds no parasitics.
 source flow/slice/extract.tcl
-extract $top_dir/10_eco_after.spef
-read_spef -corner slow $top_dir/10_eco_after.spef
-read_spef -corner fast $top_dir/10_eco_after.spef
+extract $out/10_eco_after.spef
+read_spef -corner slow $out/10_eco_after.spef
+read_spef -corner fast $out/10_eco_after.spef
 eco_summary $reports/10_eco.txt "routed and extracted again"
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $reports/10_eco_setup_after.txt

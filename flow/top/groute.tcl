@@ -20,10 +20,14 @@ set_global_routing_layer_adjustment M3-M5 0.2
 set_global_routing_layer_adjustment M6-M7 0.1
 # The clock roots lose the tree builder's double-spacing rule. With overflow
 # left after the rounds, the router drops such a rule from one net at a time
-# and runs all its rounds again, which took over 20 minutes a net.
+# and runs all its rounds again, which took over 20 minutes a net. The trunk
+# to the slice pins keeps its own rule: run Z's global routes ended with no
+# overflow (R42), and without the rule its stages took 69 to 75 ps each on
+# the routes against 53 ps in the plan.
 set relaxed 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
     incr relaxed
   }
