@@ -38,10 +38,12 @@ top-sources-check: build/mcr_top/6_pdn.odb
 # ----------------------------------------------------------------------------
 signoff-checks: signoff-top
 	$(MAKE) --no-print-directory -k fourstate upf-check scan-shift-slice scan-shift-top \
-	  flat-timing clock-insertion utilization ir-clamp-strip
+	  flat-timing clock-insertion utilization ir-clamp-strip \
+	  fourstate-cards16-switch fourstate-cards16-netlist upf-check-netlist
 
 signoff-cases:
-	$(MAKE) --no-print-directory -k fourstate-cases scan-shift-case checks-cases ir-clamp-strip-case
+	$(MAKE) --no-print-directory -k fourstate-cases scan-shift-case checks-cases ir-clamp-strip-case \
+	  fourstate-cards16-switch-case fourstate-cards16-netlist-case upf-check-netlist-case
 
 # ----------------------------------------------------------------------------
 # Layout pictures of the routed levels, for the run records
