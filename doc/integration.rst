@@ -17,37 +17,38 @@ everything else on ``VDD``. The ports, registers and behaviour are given in
 the Bobwhite-MCR interface specification, and this datasheet gives what the
 chip integration needs beside them.
 
-**The block is not signed off.** Every figure below names the run that made
-it, R28 for the slice, R30 for the routed top and R31 for the top's sign-off
-run, whose records are in ``runs/``. The figures will change with the final
-runs, and each one stands in a table row of its own to be replaced. Section
-11 lists what is open.
+**The block is not signed off.** The layout is slice run Q and top run Z of
+record R42: Q was built at commit 20ced37 and Z at commit 3b35ad4, on Q's
+views. Every figure below names the run that made it. Figures from the
+sign-off runs of Q and Z are marked "Q" or "Z" with R42. The hand-off views
+and the checks of sections 5 and 10 were run on copies of Q's and Z's final
+databases and netlists with the scripts of commit b79e048, and are marked
+"b79e048". Section 11 lists what is open.
 
 The outline of the block is given below.
 
-=============================== ============================== =========
+=============================== ============================== ============
 Item                            Value                          Run
-=============================== ============================== =========
-Die                             846.018 x 169.290 um           R31
-Routing layers                  M1 to M7 signal, M8 and M9     R30
+=============================== ============================== ============
+Die                             846.018 x 169.290 um           Z (R42)
+Signal routing                  M2 to M7, M8 and M9 carry      Z (R42)
                                 supply only
-Ports                           4,114                          RTL
-Placed cells, top only          56,278                         R31
-Slice die, placed four times    201.474 x 100.980 um           R28
-Power, workload at TT           221.1 mW                       R31
-=============================== ============================== =========
+Ports                           4,114                          Z (R42)
+Placed cells, top only          72,489                         Z (R42)
+Slice die, placed four times    201.474 x 102.870 um           Q (R42)
+Power, workload at TT           227.8 mW                       Z (R42)
+=============================== ============================== ============
 
 2. Ports and timing budgets
 ===========================
 
 The ports are grouped by interface below, with the edge and layer of their
-pins and the budgets of the sign-off constraints (``constraints/mcr_top_func.sdc``
-and ``signoff/mcr_top.limits.toml``). A budget is the part of the clock period
-that belongs to the integrator's side, given as an input or output delay. It
-counts from the clock at the block's port registers, taken at the register
-nearest their mean arrival (section 3). Every minimum delay is 0. Sign-off
-assumes a ``BUFx2_ASAP7_75t_R`` driver on every input and a 10 fF load on
-every port.
+pins in the final layout and the budgets of the sign-off constraints. A budget
+is the part of the clock period that belongs to the integrator's side, given
+as an input or output delay. It counts from the clock at the block's port
+registers, taken at the register nearest their mean arrival (section 3).
+Every minimum delay is 0. Sign-off assumes a ``BUFx2_ASAP7_75t_R`` driver on
+every input and a 10 fF load on every port.
 
 ================================ ===== ======= ====== ======= ========
 Interface and ports              Clock Edge,   Pins   Input   Output
@@ -57,8 +58,10 @@ Packet processor ``pp_*``        clk   south,  525    400 ps  400 ps
                                        M5
 Traffic manager ``tm_*``         clk   south,  587    450 ps  450 ps
                                        M5
-Fabric receive ``frx_*``, credit clk   west,   580    450 ps  450 ps
-return ``fcr_*``                       M4, M6
+Fabric receive ``frx_*``         clk   west,   564    450 ps  450 ps
+                                       M4, M6
+Credit return ``fcr_*``          clk   west,   16     450 ps  none
+                                       M4
 Fabric transmit ``ftxK_*``       clk   north,  2,252  none    400 ps
                                        M5
 AHB-Lite ``ahb_*``               hclk  east,   90     2.0 ns  2.0 ns
@@ -66,62 +69,69 @@ AHB-Lite ``ahb_*``               hclk  east,   90     2.0 ns  2.0 ns
 Slice chains ``scan_in_sliceK``, clk   north,  64     400 ps  400 ps
 ``scan_out_sliceK``                    M5
 Top chains 0 to 3                clk   east,   8      400 ps  400 ps
-``scan_in[3:0]``,                      M4, M6
+``scan_in[3:0]``,                      M4
 ``scan_out[3:0]``
 Top chain 4 ``scan_in[4]``,      hclk  east,   2      1.6 ns  1.6 ns
-``scan_out[4]``                        M4, M6
+``scan_out[4]``                        M4
 ``scan_en``, ``test_mode``       clk,  east,   2      400 ps, none
-                                 hclk  M4, M6         1.6 ns
+                                 hclk  M4             1.6 ns
 ================================ ===== ======= ====== ======= ========
 
 The clock and reset pins sit with their interfaces: ``clk`` and ``rst_n`` at
-the middle of the south edge, ``hclk`` and ``hresetn`` on the east edge. The
-north pins of slice K stay within the span of slice K. In scan shift every
-port has a budget of 4.0 ns, 40% of the tester period.
+the middle of the south edge (x = 423.0 and 425.0 um), ``hclk`` and
+``hresetn`` on the east edge. The north pins of slice K stay within the span
+of slice K. In scan shift every port has a budget of 4.0 ns, 40% of the
+tester period.
 
-The port paths that miss their budget in the sign-off run of R31 are listed
-below (func, SS).
+One port path misses its budget in the sign-off run of Z. It is given below
+(SS, in func, sw_off and shift alike).
 
-============================= ============ =========== ======================================
-Path                          Worst slack  Endpoints   Cause
-============================= ============ =========== ======================================
-Clamp enable copies of slice  -690.8 ps    390         copies clocked 881.6 ps after the pin,
-3 to ``scan_out_slice3``                               driving up to 58.5 fF
-============================= ============ =========== ======================================
+=================================== ============ ========== ===========
+Path                                Worst slack  Endpoints  Run
+=================================== ============ ========== ===========
+``u_egress.g_slot[0].beat0[390]``   -34.9 ps     1          Z (R42)
+to ``scan_out[0]``
+=================================== ============ ========== ===========
 
 3. Clocks
 =========
 
-The two clocks are asynchronous. Every path between them, and from
-a reset pin, is bounded by a 1,000 ps maximum delay that ignores clock
-latency (``constraints/mcr_top_crossings.sdc``). The clocks and their
-figures at SS with 5% OCV derates are given below.
+The two clocks are asynchronous. Every path between them, and from a reset
+pin, is bounded by a 1,000 ps maximum delay that ignores clock latency. The
+clocks and their figures at SS with 5% OCV derates are given below. The
+flat figures come from both levels' netlists and extracted parasitics linked
+in one timer.
 
-===================================== ================ ============ =========
+===================================== ================ ============ ============
 Item                                  ``clk``          ``hclk``     Run
-===================================== ================ ============ =========
+===================================== ================ ============ ============
 Period, functional                    1,000 ps         4,000 ps     SDC
 Period, scan shift                    10,000 ps        10,000 ps    SDC
 Setup uncertainty                     30 ps            120 ps       SDC
 Hold uncertainty                      8 ps             8 ps         SDC
-Insertion, pin to the latest sink     954.6 ps (slice  266.4 ps     R31
-                                      0 residue SRAM)
-Skew over the whole block             483.4 ps,        16.4 ps      R31
-                                      533.8 ps with
-                                      OCV
-Slice clock pins after the pin        369.7 to 545.7   none         R31
-                                      ps
-Top registers after the pin           471.2 to 939.4   none         R31
-                                      ps
-Skew inside one slice                 88.6 ps          none         R28
-Mean arrival at the port registers    555.4 ps         none         R31
-===================================== ================ ============ =========
+Insertion, pin to the latest sink     747.3 ps         241.1 ps     Z and Q,
+(flat)                                                              R42
+Skew over the whole block (flat)      203.8 ps,        19.5 ps,     Z and Q,
+                                      255.3 ps with    38.4 ps with R42
+                                      OCV              OCV
+Slice clock pins after the pin        328.2 to 354.1   none         Z and Q,
+                                      ps                            R42
+Slice registers after the pin         608.2 to 738.0   none         Z and Q,
+                                      ps                            R42
+Skew inside one slice                 103.1 ps         none         Z and Q,
+                                                                    R42
+Mean arrival at the port registers    591.4 ps         216.9 ps     Z (R42)
+Port registers from their mean        up to 110.4 ps   up to 9.0 ps Z (R42)
+===================================== ================ ============ ============
 
-The port budgets of section 2 hold only when the integrator's registers see
-``clk`` at the block's mean port arrival. The specification allows 600 ps of
-insertion and 100 ps of skew, so both clock figures of ``clk`` are open
-(section 11). The west slices' clock pins arrive late because the west half
-of the trunk routes about 180 um longer than drawn (R31).
+At TT the mean arrival of ``clk`` at the port registers is 451.7 ps and at
+FF 377.4 ps, and the port registers lie up to 102.4 ps and 99.1 ps from it.
+The worst clock slew is 57.9 ps at TT, within its 60 ps (Z, R42). The port budgets of section 2 hold only when the integrator's
+registers see ``clk`` at the block's mean port arrival. The specification
+allows 600 ps of insertion and 100 ps of skew, so the insertion, the skew and
+the spread of the port registers of ``clk`` are open (section 11). The
+slices' own registers already reach 738.0 ps, so the top's registers alone
+cannot bring the insertion under 600 ps (R42).
 
 4. Resets
 =========
@@ -196,26 +206,84 @@ transfer to slice 2 or 3 ends with ERROR, and credit returns for cards 16 to
 31 are dropped and counted in ``CREDIT_DROPS``. A write of ``ISO_CTRL``
 during a sequence is acted on when the sequence ends.
 
-The power intent is ``upf/mcr_top.upf`` (UPF 2.1), with ``PD_SW`` holding
-``u_slice2`` and ``u_slice3`` on ``VDD_SW`` and the isolation strategy
-``ISO_SW`` naming the 1,226 existing clamp cells, clamp value 0, controlled by
-``u_iso_ctrl/clamp_open``. The checks below cover it, the netlist ones on the
-routed top of R30 and the slice of R28, all on commit 0ac8666
-(``tb/fourstate/README.rst``).
+The power intent is ``upf/mcr_top.upf`` (UPF 2.1). It declares the supply
+ports ``VDD``, ``VDD_SW`` and ``VSS``, the domains ``PD_TOP`` (the top scope
+on ``VDD`` and ``VSS``) and ``PD_SW`` (``u_slice2`` and ``u_slice3`` on
+``VDD_SW`` and ``VSS``), and the system states ``ALL_ON`` and ``SW_OFF``.
+``VDD_SW`` is switched off the chip, so it is a supply port with the states
+ON (0.7 V) and OFF, and the block has no switch cell. The isolation strategy
+``ISO_SW`` applies to the outputs of ``PD_SW`` with clamp value 0 on the
+always-on supply, controlled by ``u_iso_ctrl/clamp_open`` (active low), and
+names the 1,226 clamp cells of the four ``mcr_clamp`` rows, which already
+exist in the RTL. Each clamp row takes the enable through a register copy
+for every group of 8 bits, so a clamp opens or closes one ``clk`` cycle after
+``clamp_open``. OpenROAD's ``read_upf`` has no supply port, net, set or power
+state command and cannot read the file, so the checks below execute it in
+their own interpreter.
 
-===================================== ============================================
-Check                                 Result
-===================================== ============================================
-``make upf-check-netlist``            pass, 1,226 clamps traced to their slice
-                                      pins and to 156 enable copies of the
-                                      isolation register, clamp value 0, no
-                                      unclamped load
-``make fourstate-cards16-switch``     pass on the RTL, entry with 40 copies
-                                      waiting, ``VDD_SW`` off with the slices'
-                                      outputs and state at X, exit, 406 copies
-                                      matched, no always-on flop or output at X
-``make fourstate-cards16-netlist``    pass on the netlists, the same run
-===================================== ============================================
+The 16-card run starts with all slices on and cards 16 to 31 holding their
+credits, so that copies wait in slices 2 and 3. It then enters isolation
+with those copies waiting, switches ``VDD_SW`` off with every output and
+register of slices 2 and 3 forced unknown while cards 0 to 15 take cells at
+full rate, switches it on, and exits back to all slices on, in the order of
+the software steps above. No always-on flop or output may go unknown, and
+every copy must arrive in order with its header, data and CRC-32 as the bench
+sent them. The checks and their results on Q and Z are listed below.
+
+====================================== ============================== =================================== ==========
+Command                                Input                          Result                              Run
+====================================== ============================== =================================== ==========
+``make upf-check``                     elaborated RTL                 ``UPF PASS: 0 findings``, 1,226     b79e048
+                                                                      clamp cells
+``make upf-check-netlist``             netlists of Z and Q            ``UPF FAIL: 16 findings``, eight    b79e048
+                                                                      outputs of ``u_slice3`` reach a
+                                                                      buffer before their clamp
+``make fourstate``                     RTL, short and cards16 runs    ``FOURSTATE PASS`` both, 0 findings b79e048
+``make fourstate-cards16-switch``      RTL                            ``FOURSTATE PASS cards16_switch: 0  b79e048
+                                                                      findings``, 5,999 reset and 13,747
+                                                                      data flop bits, 88 cells, 406
+                                                                      copies, 40 discarded at entry
+``make fourstate-cards16-netlist``     netlists of Z and Q            ``FOURSTATE PASS cards16_switch: 0  b79e048
+                                                                      findings``, 5,888 reset and 13,493
+                                                                      data flop bits, the same traffic
+====================================== ============================== =================================== ==========
+
+The netlist run took 17 s to compile (2.3 GB) and 157 s to simulate 3,364 ns
+(1.1 GB). Each check rejects its bad input, as listed below.
+
+======================================== ======================================= ============================================
+Command                                  Bad input                               Rejected with
+======================================== ======================================= ============================================
+``make fourstate-upf-case``              ``cfg_rdata[31]`` of slice 3 left out   ``FAIL u_slice3/cfg_rdata[31] has no
+                                         of the clamp list                       isolation cell``
+``make upf-check-netlist-case``          enable of                               ``FAIL ... enable pin B is tied to 1`` and
+                                         ``u_clamp_north3.g_bit[100].u_cell``    ``FAIL ... enable pin B is left open``
+                                         tied to 1, then left open
+``make fourstate-cards16-switch-case``   enable copy of south clamp group 0 of   ``FAIL X in reset flop
+                                         slice 2 held open, RTL                  u_bc_east.adm_buffer_ok[0]`` at 2,083.5 ns
+``make fourstate-cards16-netlist-case``  the same enable copy held open in the   the same line at 2,121.55 ns
+                                         netlist
+``make fourstate-cases``                 three faults of the short and cards16   ``FOURSTATE CASES PASS``
+                                         runs and the unclamped UPF
+======================================== ======================================= ============================================
+
+The netlist check fails on Z. The admission outputs ``adm_buffer_ok`` and
+``adm_card_ok[0:2]``, ``adm_card_ok[4:7]`` of ``u_slice3`` each drive a
+``BUFx2_ASAP7_75t_R`` hold buffer (``hold47445`` to ``hold49153``), placed
+just below slice 3 at x = 725.3 to 727.6 um and y = 59.94 um, and the buffer
+drives the clamp.
+The buffers are on ``VDD``, so while ``VDD_SW`` is off their inputs float.
+The top's hold repair at global routing inserted them, since they are in
+Z's global-routing database and not in its clock-tree database. The
+four-state netlist run passes, because the clamp still holds the value at
+0, and it cannot judge a floating input. The top's hold repair is to leave
+the switched side of the clamps alone (section 11).
+
+The bench checks each copy against lists of the cells it sent, not against
+the reference model of the testbench. In the netlist run every flop powers up
+at a random 0 or 1, because X pessimism of the gates would otherwise hold one
+queue pointer bit of every slice at X through the reset, so that run does not
+show that the reset reaches every flop. The RTL runs show it.
 
 6. Supplies and bumps
 =====================
@@ -223,7 +291,7 @@ Check                                 Result
 The block has three supply nets at 0.70 V. ``VDD`` feeds the top logic, the
 clamp strip and slices 0 and 1. ``VDD_SW`` feeds slices 2 and 3 and is
 switched off the chip, so the block has no switch cell. ``VSS`` is shared.
-The grid of the top is listed below (``flow/top/pdn.tcl``).
+The grid of the top is listed below, as built for Z (R42).
 
 ======== ============ =========== ==================================================
 Layer    Width (um)   Pitch (um)  Nets
@@ -238,9 +306,8 @@ M8, M9   1.6          8.0         ``VDD``, ``VSS``, ``VDD_SW``
 ``VDD_SW`` is cut back to the span of slices 2 and 3, where all three nets
 run. The bumps stand on a 50 um array centred on the die, each on a 16 um
 pad, in 17 columns at x = 23.009 + 50i um and four rows at y = 9.645 + 50j um.
-Columns 9 to 16 are over slices 2 and 3. The assignment of the routed top
-(R30) is given below, with D for ``VDD``, S for ``VSS`` and W for
-``VDD_SW``.
+Columns 9 to 16 are over slices 2 and 3. The assignment of Z's grid (R42)
+is given below, with D for ``VDD``, S for ``VSS`` and W for ``VDD_SW``.
 
 =========== =================== ===================
 Row (y, um) Columns 0 to 8      Columns 9 to 16
@@ -255,35 +322,36 @@ This gives 28 ``VDD``, 32 ``VSS`` and 8 ``VDD_SW`` bumps. The two ``VDD``
 bumps over slices 2 and 3 feed the clamp strip and the south strip under
 them. Sign-off feeds each net at the crossings of its M8 and M9 straps under
 its bumps, 112 points for ``VDD``, 24 for ``VDD_SW`` and 128 for ``VSS``
-(``signoff/mcr_top.sources.toml``, written by ``make top-sources``).
+(Z, R42).
 
 7. Current and IR drop
 ======================
 
-The load is the workload run of the testbench, the design's peak, at TT with
-each slice drawing the 38.95 mW of its own run. The figures of each rail are
-given below. The current is the rail's power at 0.70 V, and the last column
-adds the specification's factor of 1.25 on the peak load.
+The load is the workload run of the testbench, the design's peak, at TT,
+with each slice drawing the 40.3 mW of its own sign-off run (Q, R42). The
+figures of each rail are given below. The current is the rail's power at
+0.70 V, and the next column adds the specification's factor of 1.25 on the
+peak load.
 
-======== ========= ======== ========== ============ ======================= ========
-Rail     Power     Current  Current,   Static drop  Worst place             Run
+======== ========= ======== ========== ============ ============================= ========
+Rail     Power     Current  Current,   Static drop  Worst place (um)              Run
                             x 1.25
-======== ========= ======== ========== ============ ======================= ========
-VDD      143 mW    204 mA   255 mA     1.54%,       south strip, a clock    R31
-                                       10.8 mV      buffer at (100.8, 44.6)
-VDD_SW   77.9 mW   111 mA   139 mA     1.74%,       ``u_slice3`` at         R31
-                                       12.2 mV      (741.8, 114.2)
-VSS      221 mW    316 mA   395 mA     1.38%,       south strip, a clock    R31
-                                       9.69 mV      buffer at (385.2, 44.3)
-======== ========= ======== ========== ============ ======================= ========
+======== ========= ======== ========== ============ ============================= ========
+VDD      147 mW    210 mA   263 mA     1.41%,       ``u_slice0`` at               Z (R42)
+                                       9.87 mV      (104.193, 112.437)
+VDD_SW   80.6 mW   115 mA   144 mA     1.82%,       ``u_slice3`` at               Z (R42)
+                                       12.8 mV      (741.825, 112.437)
+VSS      228 mW    325 mA   407 mA     1.33%,       ``u_slice2`` at               Z (R42)
+                                       9.29 mV      (529.281, 112.053)
+======== ========= ======== ========== ============ ============================= ========
 
 The specification's limit is a static drop of 3% at 1.25 times the peak load,
-2.4% at the peak, shared as 2.0% for the top and 0.4% for each slice (plan,
-section 7.2). The top's rails pass their 2.0%. The slice's own drop is
-0.82% on ``VDD`` and 0.70% on ``VSS`` (R28), over its 0.4%, and is open. The
-clamp strip alone drops 1.19% on ``VDD`` and 1.36% on ``VSS`` (R31). The
-power of the table SRAMs is only what their Liberty states, and the activity
-comes from a run without cell delays, so these figures are estimates.
+2.4% at the peak, shared as 2.0% for the top and 0.4% for each slice
+(Bobwhite-MCR plan, section 7.2). The top's rails pass their 2.0%. The
+slice's own drop is 1.03% on ``VDD`` and 0.98% on ``VSS`` (Q, R42), over its
+0.4%, and is open. The power of the table SRAMs is only what their Liberty
+states, and the activity comes from a run without cell delays, so these
+figures are estimates.
 
 8. Switching order of VDD_SW
 ============================
@@ -310,90 +378,146 @@ with a floating input.
 Every flop is a scan flop. Scan shift runs with ``scan_en`` and
 ``test_mode`` high and both clocks at 100 MHz from the tester, and
 ``test_mode`` also holds every clock gate and clamp open. No capture mode is
-constrained. The chains are listed below (``scan_chains.txt`` of each level).
+constrained. The chains of the final layouts are listed below.
 
-========================== ============================= ========== ======== ========
+========================== ============================= ========== ======== ==========
 Chains                     Ports                         Clock      Length   Run
-========================== ============================= ========== ======== ========
-Top 0 and 1                ``scan_in[1:0]``,             ``clk``    2,471    R30
+========================== ============================= ========== ======== ==========
+Top 0 and 1                ``scan_in[1:0]``,             ``clk``    2,471    Z (R42)
                            ``scan_out[1:0]``
-Top 2 and 3                ``scan_in[3:2]``,             ``clk``    2,470    R30
+Top 2 and 3                ``scan_in[3:2]``,             ``clk``    2,470    Z (R42)
                            ``scan_out[3:2]``
-Top 4                      ``scan_in[4]``,               ``hclk``   95       R30
+Top 4                      ``scan_in[4]``,               ``hclk``   95       Z (R42)
                            ``scan_out[4]``
-Slice K, chains 0 to 5     ``scan_in_sliceK[5:0]``,      ``clk``    588      R28
+Slice K, chains 0 to 5     ``scan_in_sliceK[5:0]``,      ``clk``    588      Q (R42)
                            ``scan_out_sliceK[5:0]``
-Slice K, chains 6 and 7    ``scan_in_sliceK[7:6]``,      ``clk``    587      R28
+Slice K, chains 6 and 7    ``scan_in_sliceK[7:6]``,      ``clk``    587      Q (R42)
                            ``scan_out_sliceK[7:6]``
-========================== ============================= ========== ======== ========
+========================== ============================= ========== ======== ==========
 
 The flops have a QN output only, so each stage inverts, and a chain of odd
 length returns its pattern inverted. The longest chain takes 24.71 us to load
-at 100 MHz. The chains of slices 2 and 3 leave through their north clamps.
-The scan shift simulation of the routed netlists traces and shifts every
-chain (top of R30, slice of R28, reported in R31).
+at 100 MHz. The chains of slices 2 and 3 leave through their north clamps,
+which ``test_mode`` holds open, so scan runs with ``VDD_SW`` on. In the
+sign-off run of Z, shift reads a setup slack of 428.1 ps at SS and the hold
+miss of func, -18.9 ps at FF (Z, R42). The scan shift simulation was not run
+on the netlists of Z and Q (section 11).
 
 10. Hand-off views
 ==================
 
 ``make handoff`` writes the views below for each level into
 ``build/handoff/mcr_top/`` and ``build/handoff/mcr_slice/``, from the level's
-final database. The top's netlist instantiates ``mcr_slice`` as a cell, so
-the views of both levels are needed.
+final database, one OpenROAD session a view at four threads. The top's
+netlist instantiates ``mcr_slice`` as a cell, so the views of both levels
+are needed. The set of Q and Z was built at commit b79e048 from copies of
+their final databases, in 2 min 33 s for the slice and 7 min 51 s for the
+top.
 
-========================== =========================================================
-File                       Content
-========================== =========================================================
-``<level>.gds``            layout, streamed with KLayout (the fakeram macros are
-                           empty cells)
-``<level>.v``              routed netlist
-``<level>.lef``            abstract, occupied layers bloated
-``<level>.spef``           parasitics extracted at TT
-``<level>_SS.lib``,        timing models at SS, TT and FF, each written in a
-``_TT.lib``, ``_FF.lib``   session of its own
-``*.sdc``                  the level's constraints of every mode (top: func,
-                           sw_off, shift, crossings; slice: func, shift)
-========================== =========================================================
+=============================== ====================================================== ========================
+File                            Content                                                Run
+=============================== ====================================================== ========================
+``<level>.gds``                 layout with filler cells of every Vt, the slices       Q, Z (R42)
+                                merged into the top, the fakeram macros empty cells;
+                                the flow adds no metal fill
+``<level>.lef``                 abstract, occupied layers bloated                      Q, Z, b79e048
+``<level>.v``                   netlist without filler and tap cells, identical to     Q, Z, b79e048
+                                the sign-off runs' netlists
+``<level>_physical.v``          netlist with every cell                                Q, Z, b79e048
+``<level>_SS.spef``,            OpenRCX extraction with the flow's cut resistances     Q, Z, b79e048
+``_TT.spef``, ``_FF.spef``
+``<level>_SS.lib``,             timing models, each corner written in a session of     Q, Z, b79e048
+``_TT.lib``, ``_FF.lib``        its own; the top's reads the slice's model of the
+                                same corner
+``<level>_<mode>.sdc``          constraints of each mode (top: func, sw_off, shift;    Q, Z, b79e048
+                                slice: func, shift), as sign-off reads them
+=============================== ====================================================== ========================
 
-The power intent ``upf/mcr_top.upf`` is kept in the repository and is not
-copied by ``make handoff``. OpenROAD's ``read_upf`` cannot read it, because it
-has no supply port, net, set or power state commands.
+The platform has a single RC model, so the three SPEF files of a level hold
+the same values, and they equal the sign-off runs' extraction of Q and Z
+apart from the date line. The slice's models are identical to the views from
+which Z was built. A timing model is written from the functional constraints
+without ``set_driving_cell``, because ``write_timing_model`` would count the
+driver into every arc, and with a source latency of 0, which the level
+above supplies. Each mode's SDC is written out with its budgets resolved, so
+every input and output delay names its reference register clock pin (at SS)
+and the file needs no script of the project. ``manifest.sha256`` lists the
+checksum of every file. The power intent ``upf/mcr_top.upf`` is kept in the
+repository and is not copied.
+
+The slice's model was compared with the flat timing of its netlist and SPEF
+on the boundary paths (``make handoff-boundary``). Both runs time the top's
+netlist and SPEF of Z with the func constraints, the first with the four
+slices as Q's netlist and SPEF, the second with the four slices as the
+hand-off model of the same corner. The worst path through each class of
+slice pins is given below, with the model's slack less the flat slack.
+Inputs end at the slice's pin in the model and at the slice's register in
+the flat run, so for them only the slack compares.
+
+============ ============== ========== ========== ==========
+Check        Class          Flat (ps)  Model (ps) Difference
+============ ============== ========== ========== ==========
+setup, SS    broadcast      40.0       62.7       +22.7
+setup, SS    admission      116.9      121.8      +4.9
+setup, SS    transmit       216.8      200.1      -16.7
+setup, SS    credit         310.8      358.7      +47.9
+setup, SS    configuration  158.7      162.8      +4.1
+hold, FF     broadcast      -7.8       -0.3       +7.5
+hold, FF     admission      68.6       73.1       +4.5
+hold, FF     transmit       41.6       82.2       +40.6
+hold, FF     credit         -0.2       12.4       +12.6
+hold, FF     configuration  12.6       21.3       +8.7
+============ ============== ========== ========== ==========
+
+The flat setup slacks equal those of record R42. The model is optimistic on
+the broadcast and credit inputs, by 22.7 and 47.9 ps of setup at SS and 7.5
+and 12.6 ps of hold at FF, and it hides two hold misses of the flat run at FF
+(broadcast -7.8 ps into ``u_slice2/u_ingress.write_data[193]``, credit
+-0.2 ps into ``u_slice2/u_select.return_input_card[2]``). On the outputs the
+model's clock to output is 4.1 to 4.8 ps early at SS in setup and 4.5 to
+6.2 ps late at FF in hold. The transmit class also moves its required time
+(-21.0 ps in setup at SS, -34.4 ps in hold at FF): its output delay counts
+from the register nearest the mean clock arrival, which the model run takes
+over the top's registers alone. The same run gives setup at FF and hold at
+SS, where the model's slack lies 36.3 ps below to 40.7 ps above the flat
+slack (setup) and 0.7 to 35.2 ps above it (hold). It took 283 s and 2.8 GB.
 
 11. Not signed off
 ==================
 
-The top's sign-off run of R31 ended with ``SIGNOFF FAIL``. The items that are
-open are listed below (``signoff/pending``).
+The sign-off run of Z ended with ``SIGNOFF FAIL`` only on a stale pending
+row, and that of Q with ``SIGNOFF OPEN``. The items that are open are listed
+below.
 
-=============================== =============================================== =========
+=============================== =============================================== ==============
 Item                            Figure                                          Run
-=============================== =============================================== =========
-Top setup and hold              setup -397.9 ps at SS, output setup -690.8 ps,  R31
-                                hold -136.9 ps at FF, no repair after the
-                                clock trees
-Flat timing of both levels      setup -622.6 ps at SS, hold -210.3 ps at FF     R31
-Clock insertion and skew        954.6 ps and 483.4 ps, limits 600 and 100 ps    R31
-Top clocks                      clock slew 266.8 ps at TT on 530 pins, port     R31
-                                registers up to 326.2 ps from the mean
-Top electrical                  1,962 pins over the slew limit, 15 over the     R31
-                                capacitance limit
-Top routing, DRC and LVS        407 router violations kept, 411 markers, 60     R30, R31
-                                DRC markers, 91 shorts, all in the south strip
-Mutants                         25 of 30 caught (26 needed), 13 of 20 in        R31
-                                control logic (14 needed)
-Slice IR drop                   0.82% on ``VDD``, limit 0.4%                    R28
-Slice slack                     setup -83.3 ps at SS, hold -10.7 ps at FF       R28
-Slice clocks and electrical     one clock pin at 73.4 ps slew, 407 pins over    R28
-                                the slew limit
-Slice utilization               56.6% against 54% within 2 points               R31
-Levels                          the slice's run of R28 reads FAIL               R28, R31
-=============================== =============================================== =========
+=============================== =============================================== ==============
+Top setup and hold              setup -14.2 ps at SS on 3 endpoints, output     Z (R42)
+                                setup -34.9 ps on ``scan_out[0]``, hold
+                                -18.9 ps at FF on 172 endpoints
+Top clocks                      port registers up to 110.4 ps from their mean   Z (R42)
+Top electrical                  42 pins over the slew limit at SS, worst        Z (R42)
+                                351.9 ps
+Flat timing of both levels      setup -74.3 ps at SS on 429 endpoints inside    Z and Q (R42)
+                                the slices, hold -18.9 ps at FF on 206
+                                endpoints of the top's egress slots
+Boundary hold at FF             broadcast -7.8 ps and credit -0.2 ps flat,      b79e048
+                                among the flat run's 206 hold misses, which
+                                the slice's model shows as -0.3 and +12.4 ps
+Clock insertion and skew        747.3 ps and 203.8 ps, limits 600 and 100 ps    Z and Q (R42)
+Isolation in the netlist        eight outputs of ``u_slice3`` drive a           b79e048
+                                ``VDD`` hold buffer ahead of their clamp
+Slice slack                     setup -74.7 ps at SS on 106 endpoints, hold     Q (R42)
+                                -1.6 ps at SS and -0.03 ps at FF on one input
+Slice clocks                    port registers up to 53.8 ps from their mean    Q (R42)
+Slice electrical                32 pins over the slew limit at SS               Q (R42)
+Slice IR drop                   1.03% on ``VDD``, limit 0.4%                    Q (R42)
+Slice utilization               56.3% against 54% within 2 points               Q (R42)
+Mutants                         13 of 20 caught in control logic (14 needed)    Z (R42)
+=============================== =============================================== ==============
 
-The slice is being rebuilt, so the figures of R28 will be replaced by those
-of the new slice, and the top's by those of its final run. The four-state
-runs and the UPF check of section 5 were run on the netlists of R30 and R28
-only. The gate-level four-state run powers every flop up at a random 0 or 1,
-because X pessimism of the gates would otherwise hold one queue pointer bit
-at X through the reset, and so it does not show that the reset reaches every
-flop. The RTL runs show that. No UPF-aware simulation or static low-power
-check has been run, because the tools at hand cannot read the UPF.
+The scan shift simulation last ran on earlier routed netlists and was not
+run on Z and Q. No UPF-aware simulation or static low-power check has been
+run, because the tools at hand cannot read the UPF. The clamps are the kit's
+``AND2x2_ASAP7_75t_R`` cells, whose data input floats while ``VDD_SW`` is
+off, and the kit gives no figure for a cell with a floating input.
