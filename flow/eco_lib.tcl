@@ -122,6 +122,7 @@ proc eco_split_nets {nets limit span reach kind small large} {
   set lines {}
   set ::eco_split_buffers 0
   foreach net $nets {
+    if {[$net isDoNotTouch]} continue
     set driver ""
     set sinks {}
     set worst 0.0

@@ -22,6 +22,22 @@ foreach group [$block getGroups] {
   foreach inst [$group getInsts] { dict set clamps [$inst getName] 1 }
 }
 
+# Switched slice outputs
+# Each output of slices 2 and 3 runs straight into its clamp. A repair cell
+# on such a net would sit on VDD with its input floating while VDD_SW is off:
+# run Z's hold repair at global routing put eight hold buffers between
+# u_slice3's admission outputs and their clamps. The nets are marked
+# dont_touch in the database, so every later stage leaves them alone.
+set switched_nets 0
+foreach name {u_slice2 u_slice3} {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+    [$iterm getNet] setDoNotTouch 1
+    incr switched_nets
+  }
+}
+puts "switched slice output nets kept from repair: $switched_nets"
+
 # ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
