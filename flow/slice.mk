@@ -111,33 +111,20 @@ $(SLICE_DIR)/11_route.odb: $(SLICE_STAMPS)/11_route.sha256
 
 # ---- 12: post-route ECO on its own extraction ----------------------------------
 # extract.tcl runs in a session of its own, so that the database that eco.tcl
-# writes holds no parasitics.
+# writes holds no parasitics. One round: with the extraction read once, run R's
+# first round reached -59.1 ps and a second round on its extraction lost
+# 23.4 ps on its new routes (-82.5 ps, R43).
 $(SLICE_STAMPS)/12_eco.sha256: $(SLICE_DIR)/11_route.odb FORCE
 	$(call content_stamp,$@,$< $(SLICE_SCRIPTS)/eco.tcl flow/eco_lib.tcl $(SLICE_SCRIPTS)/extract.tcl $(SLICE_LATE))
 $(SLICE_DIR)/12_eco.odb: $(SLICE_STAMPS)/12_eco.sha256
 	$(call run_logged,$(SLICE_DIR)/logs/12_eco_extract.log,$(SLICE_RUNTIMES),env EXTRACT_DB=$(SLICE_DIR)/11_route.odb EXTRACT_SPEF=$(SLICE_DIR)/12_eco_before.spef $(OPENROAD) $(SLICE_SCRIPTS)/extract.tcl)
 	$(call run_logged,$(SLICE_DIR)/logs/12_eco.log,$(SLICE_RUNTIMES),$(OPENROAD) $(SLICE_SCRIPTS)/eco.tcl)
 
-# ---- 12b: a second ECO round on the first round's extraction -----------------------
-# The first round's repair reads the edited nets from placement estimates, and
-# the slice lost 119 ps of setup between its repaired estimate (+11.6 ps) and
-# the routed extraction (-107.1 ps) on run P (R41). A second round of the same
-# script repairs on that extraction: -74.7 ps, hold -11.6 ps, 32 slew pins in
-# R41's trial. It reads the first round's closing extraction, which is taken
-# after its write_db, as its starting parasitics.
-ECO2_DIR := $(SLICE_DIR)/eco2
-$(SLICE_STAMPS)/12_eco2.sha256: $(SLICE_DIR)/12_eco.odb FORCE
-	$(call content_stamp,$@,$< $(SLICE_DIR)/12_eco_after.spef $(SLICE_SCRIPTS)/eco.tcl flow/eco_lib.tcl $(SLICE_LATE))
-$(ECO2_DIR)/12_eco.odb: $(SLICE_STAMPS)/12_eco2.sha256
-	@mkdir -p $(ECO2_DIR)
-	cp $(SLICE_DIR)/12_eco_after.spef $(ECO2_DIR)/12_eco_before.spef
-	$(call run_logged,$(SLICE_DIR)/logs/12_eco2.log,$(SLICE_RUNTIMES),env ECO_SOURCE=$(SLICE_DIR)/12_eco.odb ECO_DIR=$(ECO2_DIR) ECO_PREFIX=eco2_ ECO_LOG=$(SLICE_DIR)/logs/12_eco2.log $(OPENROAD) $(SLICE_SCRIPTS)/eco.tcl)
-
 # ---- 13: hand-off database, DEF, netlist and GDS -----------------------------------
-$(SLICE_STAMPS)/final.sha256: $(ECO2_DIR)/12_eco.odb FORCE
+$(SLICE_STAMPS)/final.sha256: $(SLICE_DIR)/12_eco.odb FORCE
 	$(call content_stamp,$@,$< $(SLICE_SCRIPTS)/final.tcl)
 $(SLICE_DIR)/final.odb: $(SLICE_STAMPS)/final.sha256
-	$(call run_logged,$(SLICE_DIR)/logs/13_final.log,$(SLICE_RUNTIMES),env FINAL_SOURCE=$(ECO2_DIR)/12_eco.odb $(OPENROAD) $(SLICE_SCRIPTS)/final.tcl)
+	$(call run_logged,$(SLICE_DIR)/logs/13_final.log,$(SLICE_RUNTIMES),$(OPENROAD) $(SLICE_SCRIPTS)/final.tcl)
 
 SLICE_GDS_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.odb
@@ -157,8 +144,8 @@ slice-place:     $(SLICE_DIR)/8_place.odb
 slice-cts:       $(SLICE_DIR)/9_cts.odb
 slice-groute:    $(SLICE_DIR)/10_groute.odb
 slice-route:     $(SLICE_DIR)/11_route.odb
-slice-eco:       $(SLICE_DIR)/12_eco.odb $(ECO2_DIR)/12_eco.odb
+slice-eco:       $(SLICE_DIR)/12_eco.odb
 slice-final:     $(SLICE_DIR)/final.odb
 slice-gds:       $(SLICE_DIR)/final.gds
 slice-clean:
-	rm -rf $(SLICE_DIR)/orfs $(SLICE_DIR)/stamps $(SLICE_DIR)/logs $(SLICE_DIR)/reports $(SLICE_DIR)/*.odb $(ECO2_DIR) $(SLICE_DIR)/1_synth.v $(SLICE_DIR)/final.*
+	rm -rf $(SLICE_DIR)/orfs $(SLICE_DIR)/stamps $(SLICE_DIR)/logs $(SLICE_DIR)/reports $(SLICE_DIR)/*.odb $(SLICE_DIR)/eco2 $(SLICE_DIR)/1_synth.v $(SLICE_DIR)/final.*

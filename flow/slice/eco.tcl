@@ -4,17 +4,13 @@
 
 # Stage 12 of the slice flow: reads the routed database and its extraction, repairs
 # setup, hold, slew and far clock sinks, routes the whole slice again on its guides and
-# extracts once more to report the result. ECO_DIR sends the output elsewhere,
-# ECO_LOG names the log that the caller writes.
+# extracts once more to report the result.
 set here [file dirname [info script]]
 set dir $::env(SLICE_DIR)
-set out [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : $dir}]
-# ECO_SOURCE names another routed database to start from (a second round).
-set source_db [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "$dir/11_route.odb"}]
-set reports $out/reports
+set reports $dir/reports
 file mkdir $reports
 
-read_db $source_db
+read_db $dir/11_route.odb
 source $here/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
@@ -27,8 +23,6 @@ set block [ord::get_db_block]
 # that this stage writes.
 
 source [file join $here .. eco_lib.tcl]
-# A second round's new cells and nets carry its own prefix.
-set ::eco_name_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : ""}]
 
 remove_fillers
 set before [eco_placement $block]
@@ -94,8 +88,8 @@ foreach line $moved_sinks { puts "  $line" }
 # clock split, as rounds up to R42 did, it gives each split net, which keeps
 # its name, the wire of the whole net before the split.
 estimate_parasitics -placement
-read_spef -corner slow $out/12_eco_before.spef
-read_spef -corner fast $out/12_eco_before.spef
+read_spef -corner slow $dir/12_eco_before.spef
+read_spef -corner fast $dir/12_eco_before.spef
 
 file delete $reports/12_eco.txt
 eco_summary $reports/12_eco.txt "extracted, clock sinks moved"
@@ -109,8 +103,7 @@ eco_summary $reports/12_eco.txt "extracted, clock sinks moved"
 # whose worst sink slew at the slow corner is over the 60 ps that sign-off
 # allows at TT has its sinks split by location, halving the longer side of
 # their box until a group spans at most 30 um (half perimeter); see
-# eco_split_clock_nets for where the buffers go. A net that an earlier round
-# split is left alone (R42).
+# eco_split_clock_nets for where the buffers go.
 set split_nets [eco_split_clock_nets $block 60.0 30 12 eco_split_before]
 set split_buffers $::eco_split_buffers
 puts "clock nets split: [llength $split_nets], buffers added: $split_buffers"
@@ -178,14 +171,14 @@ puts $report [format "  clock sinks moved          %8d" [llength $moved_sinks]]
 puts $report [format "  clock split buffers        %8d" $split_buffers]
 puts $report [format "  nets rerouted              %8d" [llength $touched]]
 close $report
-write_db $out/12_eco.odb
+write_db $dir/12_eco.odb
 
 # ---- Result, extracted again --------------------------------------------------
 # After write_db, so the stored database holds no parasitics.
 source $here/extract.tcl
-extract $out/12_eco_after.spef
-read_spef -corner slow $out/12_eco_after.spef
-read_spef -corner fast $out/12_eco_after.spef
+extract $dir/12_eco_after.spef
+read_spef -corner slow $dir/12_eco_after.spef
+read_spef -corner fast $dir/12_eco_after.spef
 eco_summary $reports/12_eco.txt "routed and extracted again"
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $reports/12_eco_setup_after.txt

@@ -3,8 +3,7 @@
 # ============================================================================
 
 set dir $::env(SLICE_DIR)
-# FINAL_SOURCE names the last ECO round's database.
-read_db [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "$dir/12_eco.odb"}]
+read_db $dir/12_eco.odb
 
 write_db $dir/final.odb
 write_def $dir/final.def
