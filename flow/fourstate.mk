@@ -64,15 +64,42 @@ FS_SOURCES := $(filter-out rtl/top/mcr_ahb_slave.sv,$(FS_RTL)) $(FS_DIR)/mcr_ahb
 $(FS_DIR)/fourstate.vvp: $(FS_SOURCES) $(FS_DIR)/registers.json
 	iverilog -g2012 -o $@ -s mcr_fourstate_tb -I $(FS_DIR) $(FS_SOURCES) 2>&1 | tee $(FS_DIR)/logs/compile.log
 
+# ----------------------------------------------------------------------------
+# Reference model replay
+# ----------------------------------------------------------------------------
+
+# Icarus 13 cannot compile model/mcr_model_pkg.sv (inside, static class
+# methods, unpacked structs, const ref), so the package runs unchanged in
+# Verilator, as in the main testbench, on the trace that the bench writes.
+# WIDTHEXPAND is waived for the package's sum of a longint cycle and an int
+# margin.
+FS_MODEL_SOURCES := model/mcr_model_pkg.sv $(FS_TB)/mcr_fourstate_model.sv
+FS_MODEL_BUILD    = mkdir -p $(@D) && verilator --binary -j 2 -Wno-WIDTHEXPAND --top-module mcr_fourstate_model \
+  -Mdir $(@D)/obj -o ../$(@F) $(FS_MODEL_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+
+$(FS_DIR)/model/mcr_fourstate_model: $(FS_MODEL_SOURCES)
+	$(FS_MODEL_BUILD)
+
+# Replays a trace, appends the model's report to the judge's, and fails
+# unless the model passes
+#   $(call model_replay,BINARY,RUN,TRACE,REPORT)
+model_replay = { $(1) +verilator+quiet +run=$(2) +trace=$(3) > $(basename $(3)).model 2>&1 || \
+      echo "model replay ended with status $$?" >> $(basename $(3)).model; } && \
+  grep -v '^- ' $(basename $(3)).model >> $(4) && grep -q '^MODEL PASS $(2):' $(basename $(3)).model
+
 # Runs the bench, then judges its VCD, as one shell command whose status is
 # the judge's. A run that stops or times out leaves no last bench line,
-# which the judge reports as a failure.
+# which the judge reports as a failure. The cards16 run's copies are also
+# replayed through the reference model, which must pass as well.
 #   $(call fourstate_run,NAME,RUN,PLUSARGS)
 fourstate_run = mkdir -p $(FS_DIR)/logs && start=$$(date +%s) && \
   { timeout $(FS_TIMEOUT) vvp -n $(FS_DIR)/fourstate.vvp +run=$(2) $(3) +vcd=$(FS_DIR)/$(1).vcd \
-      > $(FS_DIR)/logs/$(1).log 2>&1 || echo "vvp ended with status $$?" >> $(FS_DIR)/logs/$(1).log; } && \
+      $(if $(filter short,$(2)),,+trace=$(FS_DIR)/$(1).trace) > $(FS_DIR)/logs/$(1).log 2>&1 || \
+      echo "vvp ended with status $$?" >> $(FS_DIR)/logs/$(1).log; } && \
   { python3 $(FS_TB)/check_vcd.py --run $(2) --vcd $(FS_DIR)/$(1).vcd --registers $(FS_DIR)/registers.json \
-      --log $(FS_DIR)/logs/$(1).log --started $$start > $(FS_DIR)/$(1).report; }
+      --log $(FS_DIR)/logs/$(1).log --started $$start > $(FS_DIR)/$(1).report; judged=$$?; \
+    $(if $(filter short,$(2)),true,$(call model_replay,$(FS_DIR)/model/mcr_fourstate_model,$(2),$(FS_DIR)/$(1).trace,$(FS_DIR)/$(1).report)) \
+      && test $$judged = 0; }
 
 # ----------------------------------------------------------------------------
 # Runs
@@ -82,7 +109,7 @@ fourstate-short: $(FS_DIR)/fourstate.vvp
 	@echo "== fourstate short: vvp +run=short"
 	@$(call fourstate_run,short,short,); status=$$?; cat $(FS_DIR)/short.report; exit $$status
 
-fourstate-cards16: $(FS_DIR)/fourstate.vvp
+fourstate-cards16: $(FS_DIR)/fourstate.vvp $(FS_DIR)/model/mcr_fourstate_model
 	@echo "== fourstate cards16: vvp +run=cards16"
 	@$(call fourstate_run,cards16,cards16,); status=$$?; cat $(FS_DIR)/cards16.report; exit $$status
 
@@ -105,11 +132,11 @@ fourstate-shut-gate-case: $(FS_DIR)/fourstate.vvp
 	$(call fourstate_case,shut_gate,short,+fault=shut_gate,^  FAIL X in reset flop u_regs.counter\[)
 
 # One south clamp group of slice 2 held open (DR-13)
-fourstate-open-clamp-case: $(FS_DIR)/fourstate.vvp
+fourstate-open-clamp-case: $(FS_DIR)/fourstate.vvp $(FS_DIR)/model/mcr_fourstate_model
 	$(call fourstate_case,open_clamp,cards16,+fault=open_clamp,^  FAIL X in reset flop u_bc_east.adm_buffer_ok\[)
 
 # ISO_CTRL forced to 0, so the sequencer opens the clamps (DR-14)
-fourstate-iso-ctrl-case: $(FS_DIR)/fourstate.vvp
+fourstate-iso-ctrl-case: $(FS_DIR)/fourstate.vvp $(FS_DIR)/model/mcr_fourstate_model
 	$(call fourstate_case,iso_ctrl_zero,cards16,+fault=iso_ctrl_zero,^  FAIL X in output ftx[23]_valid\[)
 
 # ----------------------------------------------------------------------------

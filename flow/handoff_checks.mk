@@ -51,6 +51,7 @@ GATE_NET         := $(GATE_FS)/netlist
 GATE_CELLS       := $(GATE_FS)/cells
 GATE_MACROS      := $(GATE_FS)/models/fakeram_256x128.v $(GATE_FS)/models/fakeram_256x64.v \
                     $(GATE_FS)/models/fakeram7_256x32.v
+GATE_MODEL       := $(GATE_FS)/model/mcr_fourstate_model
 GATE_TIMEOUT     ?= 1500
 GATE_RTL_TIMEOUT := 300
 
@@ -63,6 +64,10 @@ $(GATE_FS)/models/%.v: $(FS_KIT)/%.v
 	sed -E -e 's/(<= *\(?wd_in\)?) *\| *\(?mem\[addr_in\]\)? *;/\1;/' -e '/^\s*specify/,/^\s*endspecify/d' $< > $@
 	@grep -q 'mem\[addr_in\] <= (wd_in);' $@ || { echo "$@: the write of $< was not corrected"; exit 1; }
 	@! grep -q 'specify' $@ || { echo "$@: a specify block is left"; exit 1; }
+
+# Reference model replay, built as in fourstate.mk
+$(GATE_MODEL): $(FS_MODEL_SOURCES)
+	$(FS_MODEL_BUILD)
 
 # The kit's RVT cell models, renamed for LVT and SLVT, without their timing
 # sections and delayed nets, which Icarus leaves undriven. Flop outputs
@@ -150,14 +155,16 @@ $(GATE_NET)/fourstate.vvp: $(GATE_NET_SOURCES) $(GATE_NET)/netlist_probes.vh $(G
 	   $(GATE_CELLS)/*.v > $(GATE_NET)/logs/compile.log 2>&1 || { tail -20 $(GATE_NET)/logs/compile.log; exit 1; }
 	@cat $(GATE_NET)/logs/compile_time.txt
 
-# Runs the bench under /usr/bin/time, then judges its VCD
+# Runs the bench under /usr/bin/time, judges its VCD and replays its copies
+# through the reference model. Both must pass.
 #   $(call gate_run,DIR,NAME,PLUSARGS,TIMEOUT,REGISTERS,SCOPES)
 gate_run = mkdir -p $(1)/logs && start=$$(date +%s) && \
   { /usr/bin/time -f "simulation %e s, %M kB" -o $(1)/logs/$(2)_time.txt \
-      timeout $(4) vvp -n $(1)/fourstate.vvp +run=cards16_switch $(3) +vcd=$(1)/$(2).vcd \
+      timeout $(4) vvp -n $(1)/fourstate.vvp +run=cards16_switch $(3) +vcd=$(1)/$(2).vcd +trace=$(1)/$(2).trace \
       > $(1)/logs/$(2).log 2>&1 || echo "vvp ended with status $$?" >> $(1)/logs/$(2).log; } && \
   { python3 $(FS_TB)/check_vcd.py --run cards16_switch --vcd $(1)/$(2).vcd --registers $(5) $(6) \
-      --log $(1)/logs/$(2).log --started $$start > $(1)/$(2).report; }
+      --log $(1)/logs/$(2).log --started $$start > $(1)/$(2).report; judged=$$?; \
+    $(call model_replay,$(GATE_MODEL),cards16_switch,$(1)/$(2).trace,$(1)/$(2).report) && test $$judged = 0; }
 
 #   $(call gate_case,DIR,NAME,PLUSARGS,TIMEOUT,REGISTERS,SCOPES,EXPECTED_LINE)
 define gate_case
@@ -171,24 +178,47 @@ endef
 
 GATE_NET_SCOPES := --flop-scope mcr_fourstate_tb.flop --port-scope mcr_fourstate_tb
 
+# The open-clamp run's trace, whose copies all match the model, with beat 1
+# of its first copy on ftx1 changed (tests/cases/fourstate_wrong_copy.sed)
+GATE_WRONG_COPY      := tests/cases/fourstate_wrong_copy.sed
+GATE_WRONG_COPY_LINE := ^  FAIL line [0-9]*: cycle [0-9]*: card \([89]\|1[0-5]\) cell [0-9]*: beat 1 data differs$$
+
+#   $(call gate_model_case,DIR)
+define gate_model_case
+	@grep -q '^MODEL PASS cards16_switch:' $(1)/open_clamp.model || \
+	  { cat $(1)/open_clamp.model; echo "$(1)/open_clamp.trace does not pass the model, so the case cannot run"; exit 1; }
+	sed -E -f $(GATE_WRONG_COPY) $(1)/open_clamp.trace > $(1)/wrong_copy.trace
+	@test "$$(diff $(1)/open_clamp.trace $(1)/wrong_copy.trace | grep -c '^> copy ')" = 1 || \
+	  { echo "$(1)/wrong_copy.trace: not exactly one copy was changed"; exit 1; }
+	@if $(GATE_MODEL) +verilator+quiet +run=cards16_switch +trace=$(1)/wrong_copy.trace > $(1)/wrong_copy.model 2>&1; \
+	   grep -q '^MODEL PASS' $(1)/wrong_copy.model; then \
+	  cat $(1)/wrong_copy.model; echo "the model passed $(1)/wrong_copy.trace"; exit 1; fi
+	@grep -q '$(GATE_WRONG_COPY_LINE)' $(1)/wrong_copy.model && grep -q '^MODEL FAIL cards16_switch: 1 findings$$' $(1)/wrong_copy.model || \
+	  { cat $(1)/wrong_copy.model; echo "the model failed $(1)/wrong_copy.trace for another reason"; exit 1; }
+	@grep FAIL $(1)/wrong_copy.model
+	@echo "the model rejects $(1)/wrong_copy.trace as expected"
+endef
+
 # ----------------------------------------------------------------------------
 # Four-state runs: RTL and netlists
 # ----------------------------------------------------------------------------
 
-fourstate-cards16-switch: $(GATE_RTL)/fourstate.vvp
+fourstate-cards16-switch: $(GATE_RTL)/fourstate.vvp $(GATE_MODEL)
 	@echo "== fourstate cards16_switch on the RTL: vvp +run=cards16_switch"
 	@$(call gate_run,$(GATE_RTL),cards16_switch,,$(GATE_RTL_TIMEOUT),$(GATE_RTL)/registers.json,); \
 	 status=$$?; cat $(GATE_RTL)/cards16_switch.report; cat $(GATE_RTL)/logs/cards16_switch_time.txt; exit $$status
 
 GATE_CASE_LINE := ^  FAIL X in reset flop u_bc_east.adm_buffer_ok\[
 
-fourstate-cards16-switch-case: $(GATE_RTL)/fourstate.vvp
+fourstate-cards16-switch-case: $(GATE_RTL)/fourstate.vvp $(GATE_MODEL)
 	$(call gate_case,$(GATE_RTL),open_clamp,+fault=open_clamp,$(GATE_RTL_TIMEOUT),$(GATE_RTL)/registers.json,,$(GATE_CASE_LINE))
+	$(call gate_model_case,$(GATE_RTL))
 
-fourstate-cards16-netlist: $(GATE_NET)/fourstate.vvp
+fourstate-cards16-netlist: $(GATE_NET)/fourstate.vvp $(GATE_MODEL)
 	@echo "== fourstate cards16_switch on $(GATE_TOP_NETLIST) and $(GATE_SLICE_NETLIST)"
 	@$(call gate_run,$(GATE_NET),cards16_switch,,$(GATE_TIMEOUT),$(GATE_NET)/registers.json,$(GATE_NET_SCOPES)); \
 	 status=$$?; cat $(GATE_NET)/cards16_switch.report; cat $(GATE_NET)/logs/cards16_switch_time.txt; exit $$status
 
-fourstate-cards16-netlist-case: $(GATE_NET)/fourstate.vvp
+fourstate-cards16-netlist-case: $(GATE_NET)/fourstate.vvp $(GATE_MODEL)
 	$(call gate_case,$(GATE_NET),open_clamp,+fault=open_clamp,$(GATE_TIMEOUT),$(GATE_NET)/registers.json,$(GATE_NET_SCOPES),$(GATE_CASE_LINE))
+	$(call gate_model_case,$(GATE_NET))

@@ -145,6 +145,10 @@ module mcr_fourstate_tb;
     // Idle inputs: X in the short run, known noise in the 16-card runs
     logic   idle_unknown;
 
+    // Events for the reference model replay (mcr_fourstate_model.sv)
+    string  trace_file;
+    integer trace;
+
     // Cards 16 to 31: masked at ingress (no copy expected), isolated (ftx2
     // and ftx3 idle), credits held back by the far end
     logic   upper_masked;
@@ -159,6 +163,10 @@ module mcr_fourstate_tb;
             $display("BENCH %s: %0d errors, stopped", run_name, errors);
             $finish;
         end
+    endtask
+
+    task automatic trace_line(input string line);
+        if (trace != 0) $fdisplay(trace, "%s", line);
     endtask
 
     function automatic logic [511:0] random_beat(input integer serial, input logic [31:0] tag);
@@ -275,6 +283,11 @@ module mcr_fourstate_tb;
     integer pp_beat;
     integer pp_gap;
 
+    // Beat 0 as accepted on the pins, for the trace
+    logic [511:0] accepted_beat0;
+    logic [9:0]   accepted_group;
+    longint       accepted_cycle;
+
     // Expected copies, one list of cell serials for each card
     integer expected [32][MAX_CELLS];
     integer expected_head [32];
@@ -310,8 +323,14 @@ module mcr_fourstate_tb;
     // Cell driver, noise on tuser of beat 1
     always @(posedge clk) begin
         if (pp_tvalid && pp_tready) begin
-            if (pp_beat == 1) begin
+            if (pp_beat == 0) begin
+                accepted_beat0 = pp_tdata;
+                accepted_group = pp_tuser;
+                accepted_cycle = cycle;
+            end else begin
                 logic [31:0] cards;
+                trace_line($sformatf("cell %0d %0d %h %h %h", accepted_cycle, cycle, accepted_group,
+                                     accepted_beat0, pp_tdata));
                 cards = group_cards[cell_group[cells_sent]] & (upper_masked ? 32'h0000_FFFF : 32'hFFFF_FFFF);
                 if (cards == 0) empty_cells = empty_cells + 1;
                 for (int card = 0; card < 32; card++) begin
@@ -415,6 +434,7 @@ module mcr_fourstate_tb;
         far_open[port] = 1'b0;
         card   = far_header[port][15:11];
         serial = far_beat0[port][31:0];
+        trace_line($sformatf("copy %0d %0d %h %h %h %h", cycle, port, far_header[port], crc, far_beat0[port], data));
         if (expected_head[card] == expected_tail[card]) begin
             fail($sformatf("card %0d: copy of cell %0d not expected", card, serial));
             return;
@@ -584,6 +604,7 @@ module mcr_fourstate_tb;
         ahb_haddr  <= address;
         ahb_hwrite <= write;
         ahb_hsize  <= 3'd2;
+        if (write) trace_line($sformatf("write_start %0d %h %h", cycle, address, write_data));
         @(posedge hclk);
         ahb_idle();
         ahb_hwdata <= write ? write_data : (idle_unknown ? 'x : 32'(cycle));
@@ -597,6 +618,8 @@ module mcr_fourstate_tb;
         end
         error     = ahb_hresp;
         read_data = ahb_hrdata;
+        if (write && error === 1'b0) trace_line($sformatf("write_done %0d %h %h", cycle, address, write_data));
+        else if (write) trace_line($sformatf("write_undo %0d %h", cycle, address));
         ahb_hwdata <= idle_unknown ? 'x : 32'(cycle * 40503);
     endtask
 
@@ -856,9 +879,14 @@ module mcr_fourstate_tb;
         // All slices on. The far end of cards 16 to 31 keeps its credits, so
         // their copies wait in the queues of slices 2 and 3 and then stop the
         // ingress.
+        // The model takes copies for cards 16 to 31 as optional while a
+        // write of ISO_CTRL is acted on (mask 2), as in the main testbench
         $display("BENCH phase all_on at cycle %0d", cycle);
+        trace_line($sformatf("mask %0d 2", cycle));
         ahb_write(ADDR_ISO_CTRL, 32'h0);
         wait_status(32'h0);
+        trace_line($sformatf("mask %0d 0", cycle));
+        trace_line($sformatf("switched_reset %0d", cycle));
         upper_masked       = 1'b0;
         upper_isolated     = 1'b0;
         upper_returns_held = 1'b1;
@@ -884,6 +912,8 @@ module mcr_fourstate_tb;
         if (discarded > upper_copies || upper_copies - discarded > 2 * UPPER_CARDS)
             fail($sformatf("%0d copies queued in slices 2 and 3, %0d expected less those of two cells at most",
                            discarded, upper_copies));
+        trace_line($sformatf("optional %0d 16 31", cycle));
+        trace_line($sformatf("mask %0d 2", cycle));
         upper_masked   = 1'b1;
         upper_isolated = 1'b1;
         for (int card = 16; card < 32; card++) begin
@@ -893,7 +923,10 @@ module mcr_fourstate_tb;
         for (int count = 0; count < 16; count++) post_cell(lower_groups[count % 5]);
         ahb_write(ADDR_ISO_CTRL, 32'h1);
         wait_status(32'h1);
+        trace_line($sformatf("mask %0d 1", cycle));
+        trace_line($sformatf("switched_reset %0d", cycle));
         wait_quiet("entry");
+        trace_line($sformatf("flush %0d 16 31", cycle));
 
         // VDD_SW off. Slices 2 and 3 are out of reach, their returns are
         // dropped, and cells for cards 16 and 31 alone find no card left.
@@ -928,8 +961,11 @@ module mcr_fourstate_tb;
         if (!$isunknown(`SWITCHED_SAMPLE)) fail("a register of slice 2 is known after power-on");
 `endif
         repeat (20) @(posedge clk);
+        trace_line($sformatf("mask %0d 2", cycle));
         ahb_write(ADDR_ISO_CTRL, 32'h0);
         wait_status(32'h0);
+        trace_line($sformatf("mask %0d 0", cycle));
+        trace_line($sformatf("switched_reset %0d", cycle));
         upper_masked       = 1'b0;
         upper_isolated     = 1'b0;
         upper_returns_held = 1'b0;
@@ -1079,6 +1115,8 @@ module mcr_fourstate_tb;
         if (!$value$plusargs("fault=%s", fault)) fault = "none";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("vcd=%s", vcd_file)) vcd_file = "fourstate.vcd";
+        trace = 0;
+        if ($value$plusargs("trace=%s", trace_file)) trace = $fopen(trace_file, "w");
         if (!$value$plusargs("core_reset_cycles=%d", core_reset_cycles)) core_reset_cycles = 16;
         if (!$value$plusargs("ahb_reset_cycles=%d", ahb_reset_cycles)) ahb_reset_cycles = 4;
         idle_unknown = run_name == "short";
@@ -1115,6 +1153,8 @@ module mcr_fourstate_tb;
         else run_short();
 
         $display("BENCH %s: %0d errors", run_name, errors);
+        trace_line($sformatf("end %0d", cycle));
+        if (trace != 0) $fclose(trace);
         $finish;
     end
 
