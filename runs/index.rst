@@ -60,6 +60,8 @@ R40 3b83b56 slice ECO          -107.4   -3,705   -24  0        0      5,018
 R40 819dd28 top   detail route -210.2   -3,231   -46  0        0      \-
 R41 8f9afd2 slice ECO          -107.1   -3,688   -16  0        0      4,890
 R41 b69222b top   sign-off     -37.5    -274     -54  0        1      \-
+R42 20ced37 slice sign-off     -74.7    -2,830   -2   0        0      \-
+R42 3b35ad4 top   sign-off     -14.2    -21      -19  0        0      \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
 Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35, R37, R38, R39 and R40, whose
@@ -67,7 +69,7 @@ figures are the global router's (R15 counts tiles over capacity; R23 is
 after five rounds, when it was stopped). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
 was stopped in its second iteration, and R16 keeps its routes after two
-iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run F on its extracted routes, before the ECO stage, which was not run on it; R39's is run T2 after its second route, on early slice views. R40's slice row is run M after its ECO stage, on the extracted routes of its whole sign-off run; its top row is run U2, with the timing of its second global route on early slice views and the detailed router's count. R41's slice row is run P after its ECO stage, on its whole sign-off run; its top row is run Y on its whole sign-off run, with no repair after detailed routing, and the detailed router's count. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
+iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run F on its extracted routes, before the ECO stage, which was not run on it; R39's is run T2 after its second route, on early slice views. R40's slice row is run M after its ECO stage, on the extracted routes of its whole sign-off run; its top row is run U2, with the timing of its second global route on early slice views and the detailed router's count. R41's slice row is run P after its ECO stage, on its whole sign-off run; its top row is run Y on its whole sign-off run, with no repair after detailed routing, and the detailed router's count. R42's rows are run Q after its two ECO rounds and run Z after its ECO stage, each on its whole sign-off run, with the global router's overflow and the detailed router's count. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
 that of its own cells in the south and clamp strips.
 
 2. Records
