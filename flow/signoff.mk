@@ -5,11 +5,11 @@
 SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   ?= build/signoff
 
-.PHONY: signoff signoff-slice signoff-top signoff-checks signoff-cases top-sources top-sources-check
+.PHONY: signoff signoff-slice signoff-top signoff-checks signoff-cases signoff-boundary top-sources top-sources-check
 
 # Every level from a clean checkout to GDS, then the command and the project's
 # own scripts. Run with make -k, so that one miss does not hide the rest.
-signoff: signoff-slice signoff-top signoff-checks signoff-cases handoff
+signoff: signoff-slice signoff-top signoff-checks signoff-cases handoff signoff-boundary
 
 signoff-slice: build/mcr_slice/final.gds
 	signoff run signoff/mcr_slice.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mcr_slice \
@@ -40,6 +40,11 @@ signoff-checks: signoff-top
 	$(MAKE) --no-print-directory -k fourstate upf-check scan-shift-slice scan-shift-top \
 	  flat-timing clock-insertion utilization ir-clamp-strip \
 	  fourstate-cards16-switch fourstate-cards16-netlist upf-check-netlist
+
+# The slice's hand-off Liberty against flat timing of its netlist and SPEF on
+# the boundary paths; it reads the views and the top's sign-off parasitics.
+signoff-boundary: handoff signoff-top
+	$(MAKE) --no-print-directory handoff-boundary
 
 signoff-cases:
 	$(MAKE) --no-print-directory -k fourstate-cases scan-shift-case checks-cases ir-clamp-strip-case \
