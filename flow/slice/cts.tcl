@@ -23,6 +23,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ---- Clock gates upsized -------------------------------------------------------
+# The wrapper instantiates ICGx1 (RVT), which drove its subtree's first buffer,
+# about 39 um away, in 92 ps at SS: u_read.u_lane_gate's output came 92.4 ps
+# after its clock pin, and every gated branch was that much late, so the free
+# registers were delayed to match (R43). ICGx4 in SLVT takes 34 ps there; on
+# the same placement the registers' clocks came to 290.5 to 375.2 ps in place
+# of 323.3 to 414.3 ps, and global routing read -114.0 ps and hold -13.8 ps in
+# place of -240.6 ps and -63.0 ps after its second route (R43, trial t5). The
+# equivalence check proves clock gates as enables, so the cell may change.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    replace_cell [get_cells [$inst getName]] ICGx4_ASAP7_75t_SL
+  }
+}
+
 # ---- Tree ---------------------------------------------------------------------
 # SLVT buffers: the slice's tree took about 290 ps in LVT (R28), and the top's
 # insertion cap of 600 ps leaves it about 250 ps beside the trunk; SLVT stages

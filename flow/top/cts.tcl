@@ -96,6 +96,17 @@ foreach entry $north_copies {
 set before_tree [dict create]
 foreach inst [$block getInsts] { dict set before_tree [$inst getName] 1 }
 
+# ---- Clock gates upsized -------------------------------------------------------
+# As in the slice: the wrapper's ICGx1 (RVT) took 92 ps to drive its subtree's
+# first buffer there, and ICGx4 in SLVT 34 ps, which brought the slice's
+# latest register from 414.3 to 375.2 ps at its tree (R43). The equivalence
+# check proves clock gates as enables, so the cell may change.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    replace_cell [get_cells [$inst getName]] ICGx4_ASAP7_75t_SL
+  }
+}
+
 # ---- Clock gates beside their registers ----------------------------------------
 # The placer puts each clock gate by its enable logic, up to 130 um from the
 # registers that it clocks, and the gated leaves then came 616 to 665 ps after
