@@ -42,17 +42,17 @@ calls the procedures of ``flow/eco_lib.tcl`` in place of its own copies:
 The rounds read as follows (``build/mcr_slice/reports/12_eco.txt`` and, for
 the second round, ``eco2/reports/12_eco.txt``):
 
-================================  =========  ==========  =========  =========
-R, ECO rounds at SS / FF           WNS (ps)   TNS (ns)    hold (ps)  slew pins
-================================  =========  ==========  =========  =========
-routes, extracted                   -309.1      -46.4       -56.0       457
-round 1: clock split (82 on 21)     -218.8      -23.1       -17.4       451
-round 1: repaired (estimates)        +11.2        0.0       +10.0         1
-round 1: routed and extracted        -59.1       -1.08       -3.5        31
-round 2: clock split (10 on 3)       -62.5       -0.94       -3.5        31
-round 2: repaired (estimates)        +10.3        0.0       +10.0         3
-round 2: routed and extracted        -82.5       -1.18       +1.3        45
-================================  =========  ==========  =========  =========
+===============================  ========  ========  =========  =========
+R, ECO rounds at SS / FF         WNS (ps)  TNS (ns)  hold (ps)  slew pins
+===============================  ========  ========  =========  =========
+routes, extracted                -309.1    -46.4     -56.0      457
+round 1: clock split (82 on 21)  -218.8    -23.1     -17.4      451
+round 1: repaired (estimates)    +11.2     0.0       +10.0      1
+round 1: routed and extracted    -59.1     -1.08     -3.5       31
+round 2: clock split (10 on 3)   -62.5     -0.94     -3.5       31
+round 2: repaired (estimates)    +10.3     0.0       +10.0      3
+round 2: routed and extracted    -82.5     -1.18     +1.3       45
+===============================  ========  ========  =========  =========
 
 Q's first round had read -107.1 ps and its second -74.7 ps (R42). The first
 round alone now ends 15.6 ps better than Q's two. The second round meets on
@@ -106,3 +106,91 @@ Three changes go into AA besides R's views:
   closing extraction, as the slice's stage 12b did in R42, to take back
   the hold that Z's first round met on estimates and lost on its routes
   (+10.0 to -18.9 ps at FF).
+
+AA ran to its first ECO round (``build/mcr_top/reports/9_groute.txt``,
+``10_eco.txt``), and the machine was shut down while that round routed, so
+its routed result, the second round and its sign-off were never seen. Its
+figures up to there:
+
+===================================  ========  ========  =========  =========
+AA at SS / FF                        WNS (ps)  TNS (ns)  hold (ps)  slew pins
+===================================  ========  ========  =========  =========
+global route                         -204.5    \-        \-         \-
+global route, repaired               -203.4    \-        \-         \-
+global route, second route           -443.9    -4.05     -62.8      132
+detailed routes, extracted           -452.6    -3.30     -54.1      286
+ECO: clock split (423 on 101 nets)   -434.0    \-        \-         \-
+ECO: slew repaired                   -74.0     \-        \-         30
+ECO: signal split (242 on 201 nets)  \-        \-        \-         0
+ECO: repaired (estimates)            -58.8     -0.21     +10.0      \-
+===================================  ========  ========  =========  =========
+
+Against Z (-121.9 ps after its second global route, overflow 0), AA's
+global routing ended with an overflow of 23 after repair, the cost of the
+trunk's rule, and its worst path was the ``ftx3_data[364]`` output, from
+the switched slice through its clamp to the north port, with hold buffers
+on the way. The detailed router ended with 5 violations in 1,821 s at
+twelve threads (20.9 GB). The worst path after the ECO's repair was
+``u_egress.occupancy[3]``.
+
+4. Clock gates upsized (trials t1 to t7, 5691584)
+=================================================
+
+The machine was replaced after AA, so both levels were built again from
+RTL. While the slice's detailed routing of that rebuild ran, its clock tree
+was read on its placement (``build/mcr_slice/9_cts.odb``, estimated
+parasitics at SS) by grouping each register under the clock gate above it:
+
+======================================  ===============  ==============  =============
+Group (registers)                       gate clock (ps)  registers (ps)  buffers below
+======================================  ===============  ==============  =============
+``u_ingress.u_remaining_gate`` (1,024)  194.3            349.7-372.1     4
+``u_read.u_beat_gate`` (640)            179.1            348.7-391.4     3
+free registers (616)                    none             340.5-402.8     15 to 16
+``u_tx.u_north_gate`` (559)             210.0            335.7-362.2     3
+``u_read.u_lane_gate`` (512)            193.8            385.2-414.3     3
+eight queue entry gates (120 each)      235.8-288.3      343.7-385.9     2 to 3
+======================================  ===============  ==============  =============
+
+Along the latest register's clock path, ``u_read.u_lane_gate.u_cell``
+(``ICGx1_ASAP7_75t_R``, the cell that the clock gate wrapper instantiates)
+took 92.4 ps from its clock pin to the input of its subtree's first buffer
+39 um away; every gated branch paid such a stage, and the tree builder put
+ten delay buffers (``delaybuf_32_clk`` to ``delaybuf_41_clk``, 157.4 ps) ahead
+of the free registers to match. The leaf stage of that path took 53 ps, its
+leaf buffer 40 um from the register.
+
+Trials of the clock-tree stage alone on the same placement, in a folder
+outside the flow, each a copy of ``flow/slice/cts.tcl`` with one change:
+
+=====  ============================================  ========  =====  =====  =====
+Trial  Change                                        min (ps)  mean   max    setup
+=====  ============================================  ========  =====  =====  =====
+base   none (the build's own stage)                  323.3     367.2  414.3  +6.1
+t1     gates replaced by ``ICGx4_ASAP7_75t_SL``      290.5     333.8  375.2  +2.2
+t2     t1, leaf clusters of at most 20 um            263.0     332.6  377.6  +16.4
+t3     t1, each gate moved to the mean of its sinks  296.6     332.2  375.3  +9.2
+t4     t3 with ``ICGx8DC_ASAP7_75t_SL``              290.7     333.5  375.4  +9.6
+t6     t1, leaf clusters of at most 30 um            286.7     330.5  377.6  +10.7
+t7     t1, root BUFx24 and buffers BUFx8 to BUFx24   322.2     357.8  392.0  +13.4
+=====  ============================================  ========  =====  =====  =====
+
+The gate's size is what counts: a larger gate, a nearer gate, smaller
+clusters and larger buffers add nothing beyond t1, and larger buffers lose
+17 ps. Trial t5 took t1 on through the slice's global routing (copy of
+``flow/slice/groute.tcl``, six threads):
+
+=========================  ================  ==============
+Global routing at SS / FF  base (8 threads)  t5 (6 threads)
+=========================  ================  ==============
+first route                -169.3 / -34.6    -261.6 / -84.1
+repaired (estimates)       +6.4 / +5.0       +5.3 / +5.1
+second route               -240.6 / -63.0    -114.0 / -13.8
+TNS after second route     -22.60 ns         -0.93 ns
+slew pins                  133               191
+=========================  ================  ==============
+
+The upsizing went into both levels' clock-tree stages (5691584); the top's
+gates are the same wrapper's cells. The slice's detailed routing of the
+base was stopped and the slice rebuilt from its clock tree (run AB), which
+gave t1's figures exactly at eight threads.
