@@ -194,3 +194,42 @@ The upsizing went into both levels' clock-tree stages (5691584); the top's
 gates are the same wrapper's cells. The slice's detailed routing of the
 base was stopped and the slice rebuilt from its clock tree (run AB), which
 gave t1's figures exactly at eight threads.
+
+5. The top's clock tree on the new gates (trial)
+================================================
+
+A trial top ran from RTL to global routing in a folder outside the flow at
+5691584, on slice views from the slice's clock-tree database
+(``SLICE_VIEWS_FROM=cts``), to try the new gates at the top before the flow
+reached them. Its clock stage (``reports/8_cts.txt``, ``8_cts_balance.txt``):
+slice pins at 273.8 to 277.0 ps, target 552.6 ps (the slice pins' mean and
+the slice registers' 277.2 ps mean), the register tree's mean 477.5 ps before
+four delay stages, top registers 196.5 to 675.2 ps after (the earliest are
+``hclk`` registers), north clamp copies 554.9 to 565.5 ps. Global routing
+ended with no overflow and read -137.4 ps, TNS -4.12 ns, hold -56.9 ps and
+68 slew pins after its second route, the worst path a scan input,
+``u_egress.rx_data[443]``.
+
+``make clock-insertion-cts`` on that clock-tree database and the slice's
+(estimated parasitics, SS, 5% OCV) reads:
+
+* insertion 675.2 ps at ``u_cfg_west.response_data[12]`` (limit 600), skew
+  168.8 ps and 224.2 ps with OCV (limit 100);
+* slice clock pins 269.4 to 272.2 ps (2.8 ps apart), each slice's
+  registers spread over 90.1 ps, and the slices' window 506.5 to 599.4 ps,
+  so the slices alone would meet the insertion limit;
+* 349 top sinks outside that window, the farthest 122.3 ps from its middle.
+
+R42's trial t1 had read 682.3 ps and 139.5 ps the same way. The latest top
+register's clock path runs through the port buffer, four
+``clkbuf_top_delay`` stages (95 ps) and fourteen delay buffers that the tree
+builder put ahead of the register tree (209 ps), then down the register
+tree from the die's middle to ``clkbuf_2_1__f_clk_regs`` at x = 345.8 um,
+from which one BUFx12f drives 140 um of estimated wire to the leaf buffer at
+x = 205.5 um (114.6 ps) and the leaf 43 um to the register (68.5 ps). Top
+registers are built as one tree over the whole 846 um die behind a shared
+chain, which is what the plan's trunk taps per cluster would replace. Two
+trials of the clock stage alone on the trial's placement set the tree
+builder's distance between buffers to 60 um (t8) and 100 um (t9): the latest
+top register read 670.6 ps and 676.3 ps, so the long leaf wire is not
+buffered that way, and the flow keeps its settings.
