@@ -222,7 +222,7 @@ ended with no overflow and read -137.4 ps, TNS -4.12 ns, hold -56.9 ps and
 
 R42's trial t1 had read 682.3 ps and 139.5 ps the same way. The latest top
 register's clock path runs through the port buffer, four
-``clkbuf_top_delay`` stages (95 ps) and fourteen delay buffers that the tree
+``clkbuf_top_delay`` stages (85.1 ps) and fourteen delay buffers that the tree
 builder put ahead of the register tree (209 ps), then down the register
 tree from the die's middle to ``clkbuf_2_1__f_clk_regs`` at x = 345.8 um,
 from which one BUFx12f drives 140 um of estimated wire to the leaf buffer at
