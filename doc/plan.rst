@@ -408,6 +408,16 @@ the copies were taken out again and the slice keeps R37's tree (R38). The clock-
 LVT tree, gave 188.2 to 304.4 ps, mean 237.5 ps. Both exceed the budget of
 250 ps at the late end and the 30 ps spread by about 70 ps.
 
+Clock gates. The clock gate wrapper instantiates ``ICGx1_ASAP7_75t_R``,
+which took 92.4 ps from its clock pin to its subtree's first buffer 39 um
+away; every gated branch paid that stage, and the builder delayed the free
+registers by ten buffers (157.4 ps) to match. The flow now replaces the cell
+by ``ICGx4_ASAP7_75t_SL`` ahead of the tree at both levels (34 ps for the
+same stage), which brought the slice's registers to 290.5 to 375.2 ps after
+the edge at its tree (mean 333.8 ps), against 323.3 to 414.3 ps. Larger
+buffers, smaller clusters and gates moved to their sinks gave nothing more
+on the same placement (R43).
+
 Top. The top's register tree follows the same pattern: its largest gated
 groups (500 to 590 registers) take 157 to 264 ps below their gate, and the
 free registers are delayed to match, so its registers sit about 500 ps after
