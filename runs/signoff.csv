@@ -2,18 +2,18 @@ name,figure,value
 mcr_slice,bench_copy_cycles,2
 mcr_slice,bench_first_copy_cycles,13
 mcr_slice,bench_write_cycles,2
-mcr_slice,cell_area_um2,4907.77
+mcr_slice,cell_area_um2,4957.65
 mcr_slice,core_area_um2,20508
 mcr_slice,die_area_um2,20725.6
 mcr_slice,excepted_endpoints,0
 mcr_slice,exceptions,4
-mcr_slice,hold_slack_ns,-0.003476
+mcr_slice,hold_slack_ns,-0.00362
 mcr_slice,period_ns,1
-mcr_slice,power_mw,40.2473
-mcr_slice,setup_slack_ns,-0.059103
+mcr_slice,power_mw,40.4835
+mcr_slice,setup_slack_ns,-0.077761
 mcr_slice,synth_cells,29409
 mcr_slice,timed_endpoints,22328
-mcr_slice,wire_length_um,382328
+mcr_slice,wire_length_um,386238
 mcr_top,bench_copy_cycles,2
 mcr_top,bench_first_copy_cycles,13
 mcr_top,bench_write_cycles,2
