@@ -233,3 +233,59 @@ trials of the clock stage alone on the trial's placement set the tree
 builder's distance between buffers to 60 um (t8) and 100 um (t9): the latest
 top register read 670.6 ps and 676.3 ps, so the long leaf wire is not
 buffered that way, and the flow keeps its settings.
+
+6. The slice rebuilt with the new gates (AB)
+============================================
+
+AB is the slice from RTL at 5691584, ``make slice-gds`` at eight threads
+(stages 1 to 8 ran before the change and are the same at 5691584, since
+their inputs did not change). Its clock tree and global routing gave the
+figures of t1 and t5 above, exactly. The ECO stage
+(``build/mcr_slice/reports/12_eco.txt``):
+
+=====================================  ========  ========  =========  =========
+AB, ECO at SS / FF                     WNS (ps)  TNS (ns)  hold (ps)  slew pins
+=====================================  ========  ========  =========  =========
+routes, extracted                      -177.0    -4.83     -19.9      515
+clock split (85 buffers on 20 nets)    -135.7    -3.44     -6.1       515
+repaired (estimates)                   +10.3     0.0       +10.0      11
+routed and extracted (2,555 nets)      -77.8     -1.24     -3.6       70
+=====================================  ========  ========  =========  =========
+
+The routes before the ECO read 132.1 ps better than R's (-309.1 ps) and
+the ECO's result 18.7 ps worse. The worst path is R's,
+``u_ingress.release_valid`` to ``u_ingress.remaining[243]``, and it now
+launches 90.8 ps after its capture registers (383.4 against 292.6 ps; R:
+65.6 ps): the upsized gate brought the gated remaining-count registers
+earlier while ``release_valid`` stays on the free tree behind a split
+buffer. Its cause-level fix, a copy of ``release_valid`` (or of its decode)
+beside the counts, or the register on the gated tree, is not made.
+
+Sign-off of AB (``make signoff-slice``, eight cores, 550 s): SIGNOFF OPEN,
+25 checks passed, DRC, LVS, routing, equivalence, gate-level simulation,
+mutants and clocks among them; open:
+
+* slack: setup -77.8 ps at SS on 43 of 10,552 endpoints (1.24 ns in all);
+  hold -3.6 ps at FF on 2 endpoints and -0.3 ps at TT on 1, the scan input
+  of ``u_queue.g_card[7].entries[25]``;
+* electrical: 70 pins over the slew limit at SS (worst 380 ps at
+  ``_32306_/B``), 4 at TT, 2 at FF;
+* ir: VDD 0.88% (6.17 mV) and VSS 1.04% (7.28 mV), both at
+  ``clkbuf_0_clk_regs`` (109.9, 51.0 um), against 0.4% (R: 1.05% and
+  0.99%).
+
+The clocks check passes: latency 327.9 ps at SS (R: 348.5 ps), skew 88.6 ps
+(R: 77.8 ps), clock slew 52.5 ps at TT, port registers within 43.2 ps of
+their mean. Cell area 4,957.7 um2, power 40.48 mW. The slice's scan shift
+simulation on its ``final.v`` passes (8 chains, 587 and 588 flops).
+
+.. image:: img/r43_slice_map_ab.png
+   :alt: Routed slice of run AB: the nine SRAMs, the lane channels, cells
+         and clock wiring
+
+Stage times and peak memory of AB (``build/mcr_slice/reports/runtimes.txt``,
+the first five stages from the stopped build): synthesis 81 s, floorplan to
+scan 44 s, placement 183 s (0.9 GB), clock tree 95 s (1.1 GB), global
+routing 204 s (1.9 GB), detailed routing 1,190 s (12.9 GB), extraction
+13 s, ECO 1,497 s (14.5 GB), final 3 s; the trials t2 to t7 ran beside it
+at three to six threads.
