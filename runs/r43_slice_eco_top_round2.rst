@@ -284,7 +284,7 @@ simulation on its ``final.v`` passes (8 chains, 587 and 588 flops).
          and clock wiring
 
 Stage times and peak memory of AB (``build/mcr_slice/reports/runtimes.txt``,
-the first five stages from the stopped build): synthesis 81 s, floorplan to
+stages 1 to 8 from the build that was stopped): synthesis 81 s, floorplan to
 scan 44 s, placement 183 s (0.9 GB), clock tree 95 s (1.1 GB), global
 routing 204 s (1.9 GB), detailed routing 1,190 s (12.9 GB), extraction
 13 s, ECO 1,497 s (14.5 GB), final 3 s; the trials t2 to t7 ran beside it
