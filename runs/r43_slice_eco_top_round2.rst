@@ -289,3 +289,33 @@ scan 44 s, placement 183 s (0.9 GB), clock tree 95 s (1.1 GB), global
 routing 204 s (1.9 GB), detailed routing 1,190 s (12.9 GB), extraction
 13 s, ECO 1,497 s (14.5 GB), final 3 s; the trials t2 to t7 ran beside it
 at three to six threads.
+
+7. The top rebuilt on AB's views (AC)
+=====================================
+
+AC is the top from RTL at 5691584 on AB's routed views, ``make`` at six
+threads and twelve for detailed routing and the ECO rounds, the flow of AA
+with the upsized gates.
+
+Clock stage (``reports/8_cts.txt``, ``8_cts_balance.txt``): slice pins at
+271.6 to 272.7 ps, slice registers 293.6 ps after their pin on average
+(AB's views), target 567.3 ps; the register tree's mean 491.5 ps before
+four delay stages; top registers 190.6 to 703.7 ps after (mean 570.3 ps;
+the earliest are ``hclk`` registers), north clamp copies 555.2 to
+569.5 ps; 632 clock buffers.
+
+Global routing (``reports/9_groute.txt``), no overflow after repair:
+
+=================================  ========  ========  =========  =========
+Global routing at SS / FF          WNS (ps)  TNS (ns)  hold (ps)  slew pins
+=================================  ========  ========  =========  =========
+AC first route                     -171.9    -4.40     -106.4     515
+AC repaired (estimates)            -96.8     -0.11     +10.0      7
+AC second route                    -150.7    -7.23     -40.8      69
+AA second route (overflow 23)      -443.9    -4.05     -62.8      132
+Z second route (R42)               -121.9    \-        \-         \-
+=================================  ========  ========  =========  =========
+
+AC's worst path after the second route is a broadcast input of the top's
+own ingress, ``u_ingress.bc_cards[13]``; AA's switched output path through
+the clamp to ``ftx3_data[364]`` no longer leads.
