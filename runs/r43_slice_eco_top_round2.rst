@@ -243,14 +243,14 @@ their inputs did not change). Its clock tree and global routing gave the
 figures of t1 and t5 above, exactly. The ECO stage
 (``build/mcr_slice/reports/12_eco.txt``):
 
-=====================================  ========  ========  =========  =========
-AB, ECO at SS / FF                     WNS (ps)  TNS (ns)  hold (ps)  slew pins
-=====================================  ========  ========  =========  =========
-routes, extracted                      -177.0    -4.83     -19.9      515
-clock split (85 buffers on 20 nets)    -135.7    -3.44     -6.1       515
-repaired (estimates)                   +10.3     0.0       +10.0      11
-routed and extracted (2,555 nets)      -77.8     -1.24     -3.6       70
-=====================================  ========  ========  =========  =========
+===================================  ========  ========  =========  =========
+AB, ECO at SS / FF                   WNS (ps)  TNS (ns)  hold (ps)  slew pins
+===================================  ========  ========  =========  =========
+routes, extracted                    -177.0    -4.83     -19.9      515
+clock split (85 buffers on 20 nets)  -135.7    -3.44     -6.1       515
+repaired (estimates)                 +10.3     0.0       +10.0      11
+routed and extracted (2,555 nets)    -77.8     -1.24     -3.6       70
+===================================  ========  ========  =========  =========
 
 The routes before the ECO read 132.1 ps better than R's (-309.1 ps) and
 the ECO's result 18.7 ps worse. The worst path is R's,
@@ -306,15 +306,15 @@ the earliest are ``hclk`` registers), north clamp copies 555.2 to
 
 Global routing (``reports/9_groute.txt``), no overflow after repair:
 
-=================================  ========  ========  =========  =========
-Global routing at SS / FF          WNS (ps)  TNS (ns)  hold (ps)  slew pins
-=================================  ========  ========  =========  =========
-AC first route                     -171.9    -4.40     -106.4     515
-AC repaired (estimates)            -96.8     -0.11     +10.0      7
-AC second route                    -150.7    -7.23     -40.8      69
-AA second route (overflow 23)      -443.9    -4.05     -62.8      132
-Z second route (R42)               -121.9    \-        \-         \-
-=================================  ========  ========  =========  =========
+=============================  ========  ========  =========  =========
+Global routing at SS / FF      WNS (ps)  TNS (ns)  hold (ps)  slew pins
+=============================  ========  ========  =========  =========
+AC first route                 -171.9    -4.40     -106.4     515
+AC repaired (estimates)        -96.8     -0.11     +10.0      7
+AC second route                -150.7    -7.23     -40.8      69
+AA second route (overflow 23)  -443.9    -4.05     -62.8      132
+Z second route (R42)           -121.9    -0.81     -53.5      66
+=============================  ========  ========  =========  =========
 
 AC's worst path after the second route is a broadcast input of the top's
 own ingress, ``u_ingress.bc_cards[13]``; AA's switched output path through
