@@ -4,11 +4,11 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 ![Routed top (R42, run Z): the four slices in a row (cyan) over the south strip, its SRAMs (navy), cells and clock wires (orange)](runs/img/r42_top_map_z.png)
 
-**Status: not signed off; release 1.0 is not named.** Neither level reaches SIGNOFF PASS. Both route with no violation and pass DRC, LVS, routing, equivalence and gate-level simulation at sign-off (slice run R, top run Z). Open, each with its best figure and cause in `signoff/pending`:
+**Status: not signed off; release 1.0 is not named.** Neither level reaches SIGNOFF PASS. Both route with no violation and pass DRC, LVS, routing, equivalence and gate-level simulation at sign-off (slice run AB, top run Z). Open, each with its best figure and cause in `signoff/pending`:
 
-- slice setup -59.1 ps on 73 endpoints and hold -3.5 ps at FF on 5 (R43, run R);
-- slice IR drop 1.05% (VDD) against its 0.4% share (R43, run R);
-- slice slew: 31 pins over the limit at SS (R43, run R);
+- slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43, run AB);
+- slice IR drop 1.04% (VSS) and 0.88% (VDD) against its 0.4% share (R43, run AB);
+- slice slew: 70 pins over the limit at SS, 4 at TT, 2 at FF (R43, run AB);
 - top setup -14.2 ps, output -34.9 ps, hold -18.9 ps at FF on 172 endpoints (R42, run Z);
 - top port registers up to 110.4 ps from their mean, and 42 slew pins (R42, run Z);
 - flat insertion 747.3 ps and skew 203.8 ps against 600 ps and 100 ps (R42, runs Z and Q);
@@ -23,7 +23,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, slice | 1.0 GHz | WNS -59.1 ps on 73 of 10,552 endpoints, routed clean, after its ECO stage (run R) | R43, dfbf28e |
+| Core clock, slice | 1.0 GHz | WNS -77.8 ps on 43 of 10,552 endpoints, routed clean, after its ECO stage (run AB); run R: -59.1 ps on 73 | R43, 5691584 |
 | Core clock, top | 1.0 GHz | WNS -14.2 ps on 3 of 22,700 endpoints, output -34.9 ps on `scan_out[0]` (run Z); flat: -74.3 ps, all inside the slices, every boundary class met | R42, 3b35ad4 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
@@ -33,10 +33,10 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 | Slice utilization | 54% at RTL freeze | 56.3% routed on the 54% outline (run Q) | R42, 20ced37 |
 | SLVT share | 32% of cells at most | 11.8% (slice), 2.5% (top), 8.6% over the chip (runs Q and Z) | R42 |
 | Static IR drop, top share | 2.0% | VDD_SW 1.82%, VDD 1.41%, VSS 1.33% (run Z) | R42, 3b35ad4 |
-| Static IR drop, slice share | 0.4% | VDD 1.05%, VSS 0.99% (run R) | R43, dfbf28e |
+| Static IR drop, slice share | 0.4% | VDD 0.88%, VSS 1.04% (run AB) | R43, 5691584 |
 | Insertion delay | 600 ps at most | 747.3 ps from the `clk` pin, flat, extracted (runs Z and Q) | R42 |
 | Clock skew | 100 ps at most | 203.8 ps, 255.3 ps with OCV, flat (runs Z and Q) | R42 |
-| Hold at FF | met | slice -3.5 ps on 5 endpoints (run R); top -18.9 ps on 172 endpoints (run Z) | R43, R42 |
+| Hold at FF | met | slice -3.6 ps on 2 endpoints (run AB); top -18.9 ps on 172 endpoints (run Z) | R43, R42 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, R11, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 | R36, bd40bad |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
