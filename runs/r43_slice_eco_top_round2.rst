@@ -319,3 +319,31 @@ Z second route (R42)           -121.9    -0.81     -53.5      66
 AC's worst path after the second route is a broadcast input of the top's
 own ingress, ``u_ingress.bc_cards[13]``; AA's switched output path through
 the clamp to ``ftx3_data[364]`` no longer leads.
+
+Detailed routing (1,855 s at twelve threads, 20.7 GB) ended with 17
+violations (15 of the kind Rect Only and 2 of metal spacing on M4 and M5 at
+four spots: x = 104.9, 529.2, 557.1 and 637.8 um, y = 52.9 to 62.3 um), which
+the ECO's reroute removed. The first ECO round (``reports/10_eco.txt``;
+extraction 30 s, round 2,270 s at twelve threads, 24.8 GB):
+
+=====================================  ========  ========  =========  =========
+AC, first ECO round at SS / FF         WNS (ps)  TNS (ns)  hold (ps)  slew pins
+=====================================  ========  ========  =========  =========
+routes, extracted                      -92.2     -3.18     -40.9      186
+clock split (417 on 104 nets)          -95.4     -3.55     -32.6      183
+slew repaired                          -95.4     -3.51     -32.6      24
+signal split (186 on 164 nets)         -95.4     -3.47     -32.6      0
+repaired (estimates)                   -15.8     -0.03     +10.0      0
+routed (7,220 nets, 0 violations)      -57.0     -0.89     -14.5      14
+=====================================  ========  ========  =========  =========
+
+Z's one round had read -42.6 ps and hold -18.9 ps on its routes (R42).
+The worst setup path after the round is the credit input ``fcr_valid[2]``
+into ``u_credit_route.edge_valid[2]``: the port's 450 ps budget, then
+three long wires on the way across the strip (81.5, 143.6 and 126.7 ps
+in single stages). The worst hold path is an egress slot's scan input
+(``u_egress.tm_data[62]`` to ``u_egress.g_slot[0].beat1[418]``), launched
+116 ps before its capture register is clocked, as on Z. The netlist
+power-intent check (``upf/check_upf.py``) on a netlist written from this
+round's database passes: 1,226 clamps traced to 156 enable copies, and no
+cell between a switched output and its clamp (Z had eight).
