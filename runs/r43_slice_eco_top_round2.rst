@@ -347,3 +347,27 @@ in single stages). The worst hold path is an egress slot's scan input
 power-intent check (``upf/check_upf.py``) on a netlist written from this
 round's database passes: 1,226 clamps traced to 156 enable copies, and no
 cell between a switched output and its clamp (Z had eight).
+
+The second round (stage 10c, ``eco2/reports/10_eco.txt``; 2,384 s at twelve
+threads, 26.6 GB) read the first round's closing extraction as -40.3 ps and
+-16.3 ps, not the -57.0 ps and -14.5 ps that the first round had printed
+for the same routes and parasitics; the cause of that difference was not
+found:
+
+=====================================  ========  ========  =========  =========
+AC, second ECO round at SS / FF        WNS (ps)  TNS (ns)  hold (ps)  slew pins
+=====================================  ========  ========  =========  =========
+round 1's routes, extracted            -40.3     -0.84     -16.3      14
+clock split (3 on 1 net)               -40.3     -0.84     -16.3      14
+signal split (44 on 37 nets)           -40.3     -0.81     -16.3      0
+repaired (estimates)                   -13.1     -0.01     +10.0      0
+routed (4,798 nets, 0 violations)      -30.8     -0.27     -1.2       4
+=====================================  ========  ========  =========  =========
+
+Unlike the slice's second round in R (section 2), the top's gains on its
+new routes on every figure (-57.0 to -30.8 ps, hold -14.5 to -1.2 ps, 14
+to 4 slew pins), so the flow keeps it and fill reads it. The worst setup
+path is the scan output ``scan_out[0]`` from
+``u_egress.g_slot[0].beat0[388]`` (Z: -34.9 ps on the same output), the
+worst hold path the scan input of ``u_egress.g_slot[0].bitmap[15]``.
+Fill and the hand-off database took 14 s each.
