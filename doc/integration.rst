@@ -228,28 +228,33 @@ register of slices 2 and 3 forced unknown while cards 0 to 15 take cells at
 full rate, switches it on, and exits back to all slices on, in the order of
 the software steps above. No always-on flop or output may go unknown, and
 every copy must arrive in order with its header, data and CRC-32 as the bench
-sent them. The checks and their results on Q and Z are listed below.
+sent them. The checks and their results are listed below: on the RTL at
+commit 5691584 (this machine's rebuild, R43), and on the final netlists of
+slice run AB and top run AC (R43).
 
 ====================================== ============================== =================================== ==========
 Command                                Input                          Result                              Run
 ====================================== ============================== =================================== ==========
-``make upf-check``                     elaborated RTL                 ``UPF PASS: 0 findings``, 1,226     b79e048
+``make upf-check``                     elaborated RTL                 ``UPF PASS: 0 findings``, 1,226     R43
                                                                       clamp cells
-``make upf-check-netlist``             netlists of Z and Q            ``UPF FAIL: 16 findings``, eight    b79e048
-                                                                      outputs of ``u_slice3`` reach a
-                                                                      buffer before their clamp
-``make fourstate``                     RTL, short and cards16 runs    ``FOURSTATE PASS`` both, 0 findings b79e048
-``make fourstate-cards16-switch``      RTL                            ``FOURSTATE PASS cards16_switch: 0  b79e048
-                                                                      findings``, 5,999 reset and 13,747
-                                                                      data flop bits, 88 cells, 406
-                                                                      copies, 40 discarded at entry
-``make fourstate-cards16-netlist``     netlists of Z and Q            ``FOURSTATE PASS cards16_switch: 0  b79e048
-                                                                      findings``, 5,888 reset and 13,493
-                                                                      data flop bits, the same traffic
+``make upf-check-netlist``             netlists of AC and AB          ``UPF PASS: 0 findings``, 1,226     AC, AB
+                                                                      clamps traced to 156 enable         (R43)
+                                                                      copies
+``make fourstate``                     RTL, short and cards16 runs    ``FOURSTATE PASS`` and ``MODEL      R43
+                                                                      PASS`` both, 0 findings
+``make fourstate-cards16-switch``      RTL                            ``FOURSTATE PASS cards16_switch: 0  R43
+                                                                      findings`` and ``MODEL PASS``
+``make fourstate-cards16-netlist``     netlists of AC and AB          ``FOURSTATE PASS cards16_switch: 0  AC, AB
+                                                                      findings``, 5,888 reset and 13,493  (R43)
+                                                                      data flop bits; ``MODEL PASS``:
+                                                                      88 cells, 406 copies matched the
+                                                                      model, 56 optional copies to cards
+                                                                      16 to 31 dropped at entry
 ====================================== ============================== =================================== ==========
 
-The netlist run took 17 s to compile (2.3 GB) and 157 s to simulate 3,364 ns
-(1.1 GB). Each check rejects its bad input, as listed below.
+The netlist run took 14 s to compile (2.2 GB) and 137 s to simulate
+3,364 ns (1.1 GB). Each check rejects its bad input, as listed below (all
+run in R43).
 
 ======================================== ======================================= ============================================
 Command                                  Bad input                               Rejected with
@@ -260,30 +265,26 @@ Command                                  Bad input                              
                                          ``u_clamp_north3.g_bit[100].u_cell``    ``FAIL ... enable pin B is left open``
                                          tied to 1, then left open
 ``make fourstate-cards16-switch-case``   enable copy of south clamp group 0 of   ``FAIL X in reset flop
-                                         slice 2 held open, RTL                  u_bc_east.adm_buffer_ok[0]`` at 2,083.5 ns
-``make fourstate-cards16-netlist-case``  the same enable copy held open in the   the same line at 2,121.55 ns
-                                         netlist
+                                         slice 2 held open, RTL; one copy        u_bc_east.adm_buffer_ok[0]`` at 2,083.5 ns;
+                                         changed in the trace                    ``MODEL FAIL``, card 8 cell 0 beat 1
+``make fourstate-cards16-netlist-case``  the same, in the netlist                the same lines at 2,121.55 ns and
+                                                                                 cycle 1106
 ``make fourstate-cases``                 three faults of the short and cards16   ``FOURSTATE CASES PASS``
                                          runs and the unclamped UPF
 ======================================== ======================================= ============================================
 
-The netlist check fails on Z. The admission outputs ``adm_buffer_ok`` and
-``adm_card_ok[0:2]``, ``adm_card_ok[4:7]`` of ``u_slice3`` each drive a
-``BUFx2_ASAP7_75t_R`` hold buffer (``hold47445`` to ``hold49153``), placed
-just below slice 3 at x = 725.3 to 727.6 um and y = 59.94 um, and the buffer
-drives the clamp.
-The buffers are on ``VDD``, so while ``VDD_SW`` is off their inputs float.
-The top's hold repair at global routing inserted them, since they are in
-Z's global-routing database and not in its clock-tree database. The
-four-state netlist run passes, because the clamp still holds the value at
-0, and it cannot judge a floating input. The top's hold repair is to leave
-the switched side of the clamps alone (section 11).
+The netlist check failed on the earlier top run Z (R42): eight hold buffers
+on ``VDD``, which the top's hold repair at global routing had put between
+admission outputs of ``u_slice3`` and their clamps, would float while
+``VDD_SW`` is off. The flow now marks the 1,226 outputs of slices 2 and 3
+dont_touch at placement, so that no repair touches them, and AC passes.
 
-The bench checks each copy against lists of the cells it sent, not against
-the reference model of the testbench. In the netlist run every flop powers up
-at a random 0 or 1, because X pessimism of the gates would otherwise hold one
-queue pointer bit of every slice at X through the reset, so that run does not
-show that the reset reaches every flop. The RTL runs show it.
+Every copy of the 16-card runs is checked against the reference model
+package, replayed in Verilator from a trace of the run
+(``tb/fourstate/README.rst``). In the netlist run every flop powers up at a
+random 0 or 1, because X pessimism of the gates would otherwise hold one
+queue pointer bit of every slice at X through the reset, so that run does
+not show that the reset reaches every flop. The RTL runs show it.
 
 6. Supplies and bumps
 =====================
