@@ -321,8 +321,9 @@ The core clock enters at the middle of the south edge. The top builds an
 H-tree trunk on M6 and M7 to the four slice clock pins at the middle of each
 slice's south edge, about 383 um to each pin (212.5 um to the half, 106.3 um to
 the slice and 64 um north). Each slice builds its own tree from its pin, and
-the top's registers and macros hang off the trunk. The trunk is drawn at twice
-the minimum width and spacing, with fill kept out of its spacing, so that the
+the top's registers and macros hang off the trunk. The trunk is drawn at three
+times the minimum width (the kit forbids even multiples on M4 to M7) and twice
+the minimum spacing, with fill kept out of its spacing, so that the
 skew budget carries no coupling term (Capacitive Effects Between
 Interconnects, section 3.6.1, and Study of Floating Fill Impact on
 Interconnect Capacitance, slides "Interconnect Spacing" and "Fill Location").
@@ -383,14 +384,16 @@ the pins and SLVT BUFx16f 266 ps, 53 ps a stage; without the repeaters
 not the drive, sets the stage. With the wire estimate set to M7's
 resistance, the layer the trunk is drawn on, the stages without repeaters
 gave 232 ps. The trunk is therefore SLVT BUFx16f every 100 um, given a rule
-of twice the minimum width and spacing on M4 to M7; in the full clock stage
+of wider wire and twice the minimum spacing on M4 to M7 (twice the minimum
+width until R43, whose sign-off found it illegal by the kit's rules M4.W.3 to
+M7.W.3, and three times since); in the full clock stage
 the four pins saw the clock at 272 to 286 ps over the runs of R35, within
 3.6 ps of each other in each run, against the budget of 230 to 250 ps.
-Routed on M7 alone it would come near the budget. While the top's global
-routing keeps overflow, its script drops the trunk's rule ahead of routing,
-because the router otherwise drops it itself one net at a time and runs
-all its rounds again for each (R35), so the trunk is not yet routed as
-drawn.
+Routed on M7 alone it would come near the budget. Until R42 the top's
+global routing dropped the trunk's rule ahead of routing, because with
+overflow left the router drops it itself one net at a time and runs all its
+rounds again for each (R35); since R43 the trunk keeps its rule, and the
+global routes of run AC ended with no overflow.
 
 Slice tree. The slice has 4,702 registers and 9 SRAMs over 201.5 x 101.8 um.
 Leaves of at most 24 registers within 40 um give about 200 leaves; an H-tree

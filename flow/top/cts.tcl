@@ -438,8 +438,12 @@ foreach side {west east} pair {{0 1} {2 3}} {
 [[$block findInst clkbuf_north_riser_0] findITerm A] disconnect
 [[$block findInst clkbuf_north_riser_0] findITerm A] connect $trunk_half(east)
 
-# Twice the minimum width and spacing on the trunk's layers
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Three times the minimum width and twice the minimum spacing on the trunk's
+# layers. The kit forbids widths of an even multiple of the minimum on M4 to
+# M7 (rules M4.W.3 to M7.W.3): with twice the width, kept through global
+# routing since 1c7f6c0, run AC's sign-off found ten such markers on M4 and
+# M5 in the windows that it checked (R43). Not yet run with this rule.
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *3}
 foreach net $trunk_nets { assign_ndr -ndr clock_trunk -net [$net getName] }
 
 # The copies' tree buffers join the fence that they stand in, or they are
