@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==========================================================================
-R43 The slice ECO on the shared procedures; a second top ECO round
+R43 Slice ECO on shared procedures, clock gates upsized, both levels rebuilt
 ==========================================================================
 
 1. Runs
@@ -17,9 +17,15 @@ R43 The slice ECO on the shared procedures; a second top ECO round
 * AA: the top from RTL on R's views at e0ffa42, ``make top-gds`` at six
   threads and twelve for detailed routing and the two ECO rounds
   (section 3).
-* Sign-off: ``signoff run`` on R (``make signoff-slice``, eight cores) and
-  on AA, each in its own output folder; flat timing, flat insertion and
-  utilization on the two runs' outputs.
+* Sign-off: ``signoff run`` on R (``make signoff-slice``, eight cores).
+  AA was stopped in its first ECO round when its machine was shut down
+  (section 3).
+* t1 to t9: trials of the clock-tree stage of each level in folders outside
+  the flow (sections 4 and 5).
+* AB: the slice from RTL on a new machine at 5691584, with the clock gates
+  upsized (section 6), and its sign-off.
+* AC: the top from RTL on AB's views at 5691584, with both ECO rounds
+  (section 7), its sign-off and the project's own checks (section 8).
 
 2. The slice's ECO on the shared procedures (R)
 ===============================================
@@ -371,3 +377,134 @@ path is the scan output ``scan_out[0]`` from
 ``u_egress.g_slot[0].beat0[388]`` (Z: -34.9 ps on the same output), the
 worst hold path the scan input of ``u_egress.g_slot[0].bitmap[15]``.
 Fill and the hand-off database took 14 s each.
+
+8. Sign-off of AC and the project's own checks
+==============================================
+
+``signoff run signoff/mcr_top.toml --record -j 14`` on AC (4,290 s, with
+the checks below beside it): SIGNOFF FAIL, 23 checks passed, LVS, routing,
+IR, equivalence, gate-level simulation, crossings and clock slew among
+them; failed: drc; open: slack, clocks, electrical, levels and mutants:
+
+* drc: 10 markers in the 289 of 1,445 windows that the deck ran on, 6 of
+  M4.W.3 and 4 of M5.W.3 (a width at an even multiple of the minimum, which
+  the kit's rules forbid on M4 to M7), at (529.4, 56.5), (535.8, 53.0) and
+  (595.7, 52.8) um among others: the trunk's wires at twice the minimum
+  width. The twelve trunk nets carry the rule in the final database, and Z,
+  whose global routing dropped it, passed DRC. The flow draws the trunk at
+  three times the minimum width since 4c0e418, which is not yet run; the
+  routing check's note says that nets with a rule were held to the LEF's
+  spacing, not the rule's.
+* slack: setup -30.4 ps at SS on 21 of 22,700 endpoints (0.26 ns),
+  ``u_ingress.head_slot`` to ``u_ingress.bc_data[270]``; output -7.1 ps on
+  ``scan_out[0]``; hold -1.2 ps at FF on 1 endpoint, the scan input of
+  ``u_egress.g_slot[0].bitmap[15]``; in func and sw_off, hold in shift too
+  (Z: -14.2, -34.9 and -18.9 ps on 172).
+* clocks: port registers up to 149.6 ps from their mean at SS
+  (``u_credit_route.g_lane[3].card_pipe[1]`` at 711.3 ps, mean 561.8 ps; 69
+  of 1,852 over 50 ps), 123.2 ps at TT, 110.6 ps at FF (Z: 110.4 ps); clock
+  slew 50.6 ps at TT passes.
+* electrical: 4 slew pins at SS (worst 448.4 ps at ``load_slew47109/A``),
+  1 at TT, 1 at FF; no capacitance miss (Z: 42, 1 and 3).
+* IR passes: ``VDD_SW`` 1.83% (12.8 mV in ``u_slice3``), ``VDD`` 1.42%,
+  ``VSS`` 1.33%, against 2%.
+* levels: the slice's sign-off of AB is SIGNOFF OPEN.
+* mutants: 13 of 20 in control logic (14 needed), as in R36.
+
+Power 227.6 mW, cell area 9,278.2 um2 (top only), wire 1.054 m.
+
+The own checks on AC and AB (``make`` targets, SS with 5% derates):
+
+==============================  ==========================================================
+Check                           Result
+==============================  ==========================================================
+``flat-timing``                 FAIL: setup -77.4 ps at SS on 189 endpoints (func, sw_off),
+                                the slices' own ``release_valid`` paths; hold -3.6 ps at
+                                FF on 9 (the slices' own queue scan input); every boundary
+                                class passes setup at SS (broadcast +35.0 ps, admission
+                                +94.4, transmit +227.1, credit +247.6, configuration
+                                +179.8); shift passes at SS
+``clock-insertion``             FAIL: 773.5 ps at ``u_cfg_west.response_data[7]``, skew
+                                248.5 ps, 293.8 ps with OCV; slice pins 279.6 to 296.3 ps
+                                (Z and Q: 328.2 to 354.1), the slices' window 528.2 to
+                                648.0 ps (Z and Q: 608.2 to 738.0), each slice 102.4 ps
+                                wide; 875 top sinks outside the window, the farthest
+                                185.4 ps from its middle
+``utilization``                 FAIL: slice 56.7% (54% within 2 points); SLVT 11.9%, 2.9%,
+                                9.0% pass
+``scan-shift-slice``, ``-top``  PASS: 8 slice chains of 587 and 588, top chains of 2,470,
+                                2,471 and 95 and the 32 slice chains through the ports
+                                (18 min at the top)
+``upf-check-netlist``           PASS: 1,226 clamps traced to 156 enable copies
+``fourstate-cards16-netlist``   PASS, and ``MODEL PASS``: 406 copies matched
+``handoff``                     views of both levels (``build/handoff``)
+``handoff-boundary``            slice model against flat, below
+==============================  ==========================================================
+
+The slices now reach their registers 80 to 90 ps earlier than on Z and Q,
+from the trunk's rule (pins 48.6 to 57.8 ps earlier) and the upsized gates.
+The top's own registers did not follow: the latest is again a far leaf of
+the top's one register tree (section 5), and the top's register tree
+spreads wider than Z's.
+
+The slice model against flat timing of its netlist and SPEF on the worst
+boundary path of each class in func (``build/handoff/boundary/boundary.txt``;
+model less flat, ps):
+
+======  ======  ==============  ======  ======  =====  =======  ========
+Corner  Check   Class           flat    model   slack  arrival  required
+======  ======  ==============  ======  ======  =====  =======  ========
+SS      setup   broadcast       35.0    56.2    21.2   -49.3    -28.1
+SS      setup   admission       94.4    99.9    5.5    -5.5     0.0
+SS      setup   transmit        227.1   240.1   13.0   -3.8     9.2
+SS      setup   credit          247.6   303.9   56.3   -285.8   -229.4
+SS      setup   configuration   179.8   183.7   3.9    -3.9     0.0
+FF      hold    broadcast       4.9     6.3     1.4    -20.2    -21.6
+FF      hold    admission       50.4    54.6    4.2    4.2      0.0
+FF      hold    transmit        38.9    54.0    15.1   5.5      -9.6
+FF      hold    credit          22.9    31.2    8.3    -31.1    -39.4
+FF      hold    configuration   19.4    31.0    11.6   -11.8    -23.3
+======  ======  ==============  ======  ======  =====  =======  ========
+
+The model is optimistic on every class at SS setup and FF hold, by up to
+56.3 ps (credit setup) and 15.1 ps (transmit hold); an integrator's own
+margins must cover that.
+
+9. Stage times
+==============
+
+This session's machine was new, so both levels were built from an empty
+build folder. The parts, each stage at its pinned thread count:
+
+=====================================  ==========  ===========
+Part                                   time        peak memory
+=====================================  ==========  ===========
+slice, RTL to GDS (AB)                 56 min      14.5 GB
+slice sign-off, beside the top         9 min       \-
+top views, RTL to clock tree (AC)      12 min      1.8 GB
+top global and detailed routing        40 min      20.7 GB
+top ECO rounds 1 and 2                 78 min      26.6 GB
+top fill, final database, GDS          1 min       1.5 GB
+top sign-off, with the checks beside   72 min      \-
+hand-off views, boundary, scan shift   35 min      2.3 GB
+=====================================  ==========  ===========
+
+On the critical path that is about 4 h 25 min (slice 56 min, top 131 min,
+top sign-off 72 min, boundary comparison 4 min, with the slice's sign-off,
+the views, the netlist checks and the scan shift beside the top). These
+make targets were run in that order by hand; ``make signoff`` itself was not
+timed end to end from a clean checkout, and it runs its parts one after
+another, so it would take longer than the sum above on the critical path.
+
+10. What is open after R43
+==========================
+
+* The top's DRC on the trunk's width (fixed in the flow at 4c0e418, not yet
+  run), the top's register tree (one tree over the die behind a shared
+  chain: insertion 773.5 ps, skew 248.5 ps, port registers 149.6 ps from
+  their mean), and each slice's own 102 ps spread.
+* The slice's ``release_valid`` path (-77.8 ps), whose cause-level fix is
+  in the RTL or in the clock of that register.
+* Slice slew (70 pins), slice IR (1.04%), slice utilization (56.7%), the
+  top's last setup and hold misses (-30.4 ps, -7.1 ps, -1.2 ps) and 4 slew
+  pins, and the top draw's control mutants.
