@@ -62,6 +62,9 @@ R41 8f9afd2 slice ECO          -107.1   -3,688   -16  0        0      4,890
 R41 b69222b top   sign-off     -37.5    -274     -54  0        1      \-
 R42 20ced37 slice sign-off     -74.7    -2,830   -2   0        0      \-
 R42 3b35ad4 top   sign-off     -14.2    -21      -19  0        0      \-
+R43 dfbf28e slice ECO          -59.1    -1,080   -4   0        0      4,908
+R43 5691584 slice sign-off     -77.8    -1,244   -4   0        0      4,958
+R43 5691584 top   sign-off     -30.4    -265     -1   0        10     9,278
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
 Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35, R37, R38, R39 and R40, whose
@@ -69,7 +72,7 @@ figures are the global router's (R15 counts tiles over capacity; R23 is
 after five rounds, when it was stopped). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
 was stopped in its second iteration, and R16 keeps its routes after two
-iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run F on its extracted routes, before the ECO stage, which was not run on it; R39's is run T2 after its second route, on early slice views. R40's slice row is run M after its ECO stage, on the extracted routes of its whole sign-off run; its top row is run U2, with the timing of its second global route on early slice views and the detailed router's count. R41's slice row is run P after its ECO stage, on its whole sign-off run; its top row is run Y on its whole sign-off run, with no repair after detailed routing, and the detailed router's count. R42's rows are run Q after its two ECO rounds and run Z after its ECO stage, each on its whole sign-off run, with the global router's overflow and the detailed router's count. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
+iterations. R27's timing is that of its global routing. R33's and R37's timing is on their extracted routes before the ECO stage, which stopped. R38's row is run F on its extracted routes, before the ECO stage, which was not run on it; R39's is run T2 after its second route, on early slice views. R40's slice row is run M after its ECO stage, on the extracted routes of its whole sign-off run; its top row is run U2, with the timing of its second global route on early slice views and the detailed router's count. R41's slice row is run P after its ECO stage, on its whole sign-off run; its top row is run Y on its whole sign-off run, with no repair after detailed routing, and the detailed router's count. R42's rows are run Q after its two ECO rounds and run Z after its ECO stage, each on its whole sign-off run, with the global router's overflow and the detailed router's count. R43's rows are slice run R after its one ECO round, on its sign-off run, and slice run AB and top run AC on their sign-off runs; AC's DRC column counts the sign-off deck's markers (its router ended with none), and its area is the top's cell area of the sign-off run. R34's row is the trial topB, run on an uncommitted variant of the clock stage described in its record; R35's is run E at global routing (overflow after 15 rounds), on early slice views. The top's area is
 that of its own cells in the south and clamp strips.
 
 2. Records
@@ -115,3 +118,4 @@ that of its own cells in the south and clamp strips.
 * R40, slice clock routes on M6 and the ECO reroute, top scan stitching and clamp fences, the top routed clean: ``r40_clock_layers_scan_fences.rst``
 * R41, slice views with wires, the ECO stage's clock split, both levels rebuilt from a clean checkout and through sign-off: ``r41_views_rebuild_signoff.rst``
 * R42, a second slice ECO round in the flow, the top's post-route ECO stage, both levels rebuilt and through sign-off, flat timing and insertion: ``r42_eco_rounds_top_eco.rst``
+* R43, the slice's ECO on shared procedures, the clock gates upsized, both levels rebuilt on a new machine with two top ECO rounds, sign-off and the own checks: ``r43_slice_eco_top_round2.rst``

@@ -2,9 +2,9 @@
 .. r43_slice_eco_top_round2.rst: slice ECO on the library, second top round
 .. ===========================================================================
 
-==========================================================================
+============================================================================
 R43 Slice ECO on shared procedures, clock gates upsized, both levels rebuilt
-==========================================================================
+============================================================================
 
 1. Runs
 =======
