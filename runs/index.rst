@@ -62,7 +62,7 @@ R41 8f9afd2 slice ECO          -107.1   -3,688   -16  0        0      4,890
 R41 b69222b top   sign-off     -37.5    -274     -54  0        1      \-
 R42 20ced37 slice sign-off     -74.7    -2,830   -2   0        0      \-
 R42 3b35ad4 top   sign-off     -14.2    -21      -19  0        0      \-
-R43 dfbf28e slice ECO          -59.1    -1,080   -4   0        0      4,908
+R43 de558ae slice ECO          -59.1    -1,080   -4   0        0      4,908
 R43 5691584 slice sign-off     -77.8    -1,244   -4   0        0      4,958
 R43 5691584 top   sign-off     -30.4    -265     -1   0        10     9,278
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
