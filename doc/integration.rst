@@ -17,26 +17,27 @@ everything else on ``VDD``. The ports, registers and behaviour are given in
 the Bobwhite-MCR interface specification, and this datasheet gives what the
 chip integration needs beside them.
 
-**The block is not signed off.** The layout is slice run Q and top run Z of
-record R42: Q was built at commit 20ced37 and Z at commit 3b35ad4, on Q's
-views. Every figure below names the run that made it. Figures from the
-sign-off runs of Q and Z are marked "Q" or "Z" with R42. The hand-off views
-and the checks of sections 5 and 10 were run on copies of Q's and Z's final
-databases and netlists with the scripts of commit b79e048, and are marked
-"b79e048". Section 11 lists what is open.
+**The block is not signed off.** The layout is slice run AB and top run AC
+of record R43, both built at commit 5691584 from an empty build folder, AC
+on AB's views. Every figure below names the run that made it: "AB" or "AC"
+with R43 for the latest build, and "Q" or "Z" with R42 where a figure was
+not measured again on AB and AC. The top's sign-off of AC fails on ten DRC
+markers of its clock trunk, drawn at twice the minimum width, which the
+kit forbids on M4 to M7; the flow now draws the trunk at three times the
+width, which is not yet run (R43). Section 11 lists what is open.
 
 The outline of the block is given below.
 
 =============================== ============================== ============
 Item                            Value                          Run
 =============================== ============================== ============
-Die                             846.018 x 169.290 um           Z (R42)
-Signal routing                  M2 to M7, M8 and M9 carry      Z (R42)
+Die                             846.018 x 169.290 um           AC (R43)
+Signal routing                  M2 to M7, M8 and M9 carry      AC (R43)
                                 supply only
 Ports                           4,114                          Z (R42)
-Placed cells, top only          72,489                         Z (R42)
-Slice die, placed four times    201.474 x 102.870 um           Q (R42)
-Power, workload at TT           227.8 mW                       Z (R42)
+Cells, top only, without fill   66,927                         AC (R43)
+Slice die, placed four times    201.474 x 102.870 um           AB (R43)
+Power, workload at TT           227.6 mW                       AC (R43)
 =============================== ============================== ============
 
 2. Ports and timing budgets
@@ -83,13 +84,13 @@ the middle of the south edge (x = 423.0 and 425.0 um), ``hclk`` and
 of slice K. In scan shift every port has a budget of 4.0 ns, 40% of the
 tester period.
 
-One port path misses its budget in the sign-off run of Z. It is given below
-(SS, in func, sw_off and shift alike).
+One port path misses its budget in the sign-off run of AC. It is given below
+(SS, in func and sw_off).
 
 =================================== ============ ========== ===========
 Path                                Worst slack  Endpoints  Run
 =================================== ============ ========== ===========
-``u_egress.g_slot[0].beat0[390]``   -34.9 ps     1          Z (R42)
+``u_egress.g_slot[0].beat0[388]``   -7.1 ps      1          AC (R43)
 to ``scan_out[0]``
 =================================== ============ ========== ===========
 
@@ -109,29 +110,30 @@ Period, functional                    1,000 ps         4,000 ps     SDC
 Period, scan shift                    10,000 ps        10,000 ps    SDC
 Setup uncertainty                     30 ps            120 ps       SDC
 Hold uncertainty                      8 ps             8 ps         SDC
-Insertion, pin to the latest sink     747.3 ps         241.1 ps     Z and Q,
-(flat)                                                              R42
-Skew over the whole block (flat)      203.8 ps,        19.5 ps,     Z and Q,
-                                      255.3 ps with    38.4 ps with R42
+Insertion, pin to the latest sink     773.5 ps         226.0 ps     AC and AB,
+(flat)                                                              R43
+Skew over the whole block (flat)      248.5 ps,        27.1 ps,     AC and AB,
+                                      293.8 ps with    43.1 ps with R43
                                       OCV              OCV
-Slice clock pins after the pin        328.2 to 354.1   none         Z and Q,
-                                      ps                            R42
-Slice registers after the pin         608.2 to 738.0   none         Z and Q,
-                                      ps                            R42
-Skew inside one slice                 103.1 ps         none         Z and Q,
-                                                                    R42
-Mean arrival at the port registers    591.4 ps         216.9 ps     Z (R42)
-Port registers from their mean        up to 110.4 ps   up to 9.0 ps Z (R42)
+Slice clock pins after the pin        279.6 to 296.3   none         AC and AB,
+                                      ps                            R43
+Slice registers after the pin         528.2 to 648.0   none         AC and AB,
+                                      ps                            R43
+Skew inside one slice                 102.4 ps         none         AC and AB,
+                                                                    R43
+Mean arrival at the port registers    561.8 ps         199.2 ps     AC (R43)
+Port registers from their mean        up to 149.6 ps   up to        AC (R43)
+                                                       12.5 ps
 ===================================== ================ ============ ============
 
-At TT the mean arrival of ``clk`` at the port registers is 451.7 ps and at
-FF 377.4 ps, and the port registers lie up to 102.4 ps and 99.1 ps from it.
-The worst clock slew is 57.9 ps at TT, within its 60 ps (Z, R42). The port budgets of section 2 hold only when the integrator's
+At TT the mean arrival of ``clk`` at the port registers is 432.0 ps and at
+FF 363.1 ps, and the port registers lie up to 123.2 ps and 110.6 ps from it.
+The worst clock slew is 50.6 ps at TT, within its 60 ps (AC, R43). The port budgets of section 2 hold only when the integrator's
 registers see ``clk`` at the block's mean port arrival. The specification
 allows 600 ps of insertion and 100 ps of skew, so the insertion, the skew and
 the spread of the port registers of ``clk`` are open (section 11). The
-slices' own registers already reach 738.0 ps, so the top's registers alone
-cannot bring the insertion under 600 ps (R42).
+slices' own registers now end at 648.0 ps; the latest sinks are the top's
+own far registers (``u_cfg_west``), on one tree over the die (R43).
 
 4. Resets
 =========
@@ -329,27 +331,29 @@ its bumps, 112 points for ``VDD``, 24 for ``VDD_SW`` and 128 for ``VSS``
 ======================
 
 The load is the workload run of the testbench, the design's peak, at TT,
-with each slice drawing the 40.3 mW of its own sign-off run (Q, R42). The
-figures of each rail are given below. The current is the rail's power at
-0.70 V, and the next column adds the specification's factor of 1.25 on the
-peak load.
+with each slice drawing the 40.48 mW of its own sign-off run (AB, R43); the
+whole block draws 227.6 mW (AC, R43). The figures of each rail are given
+below: the rails' power and current are those of Z (R42, 227.8 mW in all),
+the static drops those of AC. The current is the rail's power at 0.70 V,
+and the next column adds the specification's factor of 1.25 on the peak
+load.
 
 ======== ========= ======== ========== ============ ============================= ========
 Rail     Power     Current  Current,   Static drop  Worst place (um)              Run
                             x 1.25
 ======== ========= ======== ========== ============ ============================= ========
-VDD      147 mW    210 mA   263 mA     1.41%,       ``u_slice0`` at               Z (R42)
-                                       9.87 mV      (104.193, 112.437)
-VDD_SW   80.6 mW   115 mA   144 mA     1.82%,       ``u_slice3`` at               Z (R42)
+VDD      147 mW    210 mA   263 mA     1.42%,       ``u_slice0`` at               AC (R43)
+                                       9.91 mV      (104.193, 112.437)
+VDD_SW   80.6 mW   115 mA   144 mA     1.83%,       ``u_slice3`` at               AC (R43)
                                        12.8 mV      (741.825, 112.437)
-VSS      228 mW    325 mA   407 mA     1.33%,       ``u_slice2`` at               Z (R42)
-                                       9.29 mV      (529.281, 112.053)
+VSS      228 mW    325 mA   407 mA     1.33%,       ``u_slice2`` at               AC (R43)
+                                       9.31 mV      (529.281, 112.053)
 ======== ========= ======== ========== ============ ============================= ========
 
 The specification's limit is a static drop of 3% at 1.25 times the peak load,
 2.4% at the peak, shared as 2.0% for the top and 0.4% for each slice
 (Bobwhite-MCR plan, section 7.2). The top's rails pass their 2.0%. The
-slice's own drop is 1.03% on ``VDD`` and 0.98% on ``VSS`` (Q, R42), over its
+slice's own drop is 0.88% on ``VDD`` and 1.04% on ``VSS`` (AB, R43), over its
 0.4%, and is open. The power of the table SRAMs is only what their Liberty
 states, and the activity comes from a run without cell delays, so these
 figures are estimates.
@@ -384,15 +388,15 @@ constrained. The chains of the final layouts are listed below.
 ========================== ============================= ========== ======== ==========
 Chains                     Ports                         Clock      Length   Run
 ========================== ============================= ========== ======== ==========
-Top 0 and 1                ``scan_in[1:0]``,             ``clk``    2,471    Z (R42)
+Top 0 and 1                ``scan_in[1:0]``,             ``clk``    2,471    AC (R43)
                            ``scan_out[1:0]``
-Top 2 and 3                ``scan_in[3:2]``,             ``clk``    2,470    Z (R42)
+Top 2 and 3                ``scan_in[3:2]``,             ``clk``    2,470    AC (R43)
                            ``scan_out[3:2]``
-Top 4                      ``scan_in[4]``,               ``hclk``   95       Z (R42)
+Top 4                      ``scan_in[4]``,               ``hclk``   95       AC (R43)
                            ``scan_out[4]``
-Slice K, chains 0 to 5     ``scan_in_sliceK[5:0]``,      ``clk``    588      Q (R42)
+Slice K, chains 0 to 5     ``scan_in_sliceK[5:0]``,      ``clk``    588      AB (R43)
                            ``scan_out_sliceK[5:0]``
-Slice K, chains 6 and 7    ``scan_in_sliceK[7:6]``,      ``clk``    587      Q (R42)
+Slice K, chains 6 and 7    ``scan_in_sliceK[7:6]``,      ``clk``    587      AB (R43)
                            ``scan_out_sliceK[7:6]``
 ========================== ============================= ========== ======== ==========
 
@@ -400,9 +404,10 @@ The flops have a QN output only, so each stage inverts, and a chain of odd
 length returns its pattern inverted. The longest chain takes 24.71 us to load
 at 100 MHz. The chains of slices 2 and 3 leave through their north clamps,
 which ``test_mode`` holds open, so scan runs with ``VDD_SW`` on. In the
-sign-off run of Z, shift reads a setup slack of 428.1 ps at SS and the hold
-miss of func, -18.9 ps at FF (Z, R42). The scan shift simulation was not run
-on the netlists of Z and Q (section 11).
+sign-off run of AC, shift passes setup at SS and reads the hold miss of
+func, -1.2 ps at FF (AC, R43). The scan shift simulation passes on the
+netlists of AC and AB: every chain shifts its listed length, the top's in
+18 min (R43).
 
 10. Hand-off views
 ==================
@@ -411,33 +416,31 @@ on the netlists of Z and Q (section 11).
 ``build/handoff/mcr_top/`` and ``build/handoff/mcr_slice/``, from the level's
 final database, one OpenROAD session a view at four threads. The top's
 netlist instantiates ``mcr_slice`` as a cell, so the views of both levels
-are needed. The set of Q and Z was built at commit b79e048 from copies of
-their final databases, in 2 min 33 s for the slice and 7 min 51 s for the
-top.
+are needed. The set of AB and AC was built by the flow's own targets from
+their final databases (R43; scripts of commit 5691584); the earlier set of Q
+and Z took 2 min 33 s for the slice and 7 min 51 s for the top.
 
 =============================== ====================================================== ========================
 File                            Content                                                Run
 =============================== ====================================================== ========================
-``<level>.gds``                 layout with filler cells of every Vt, the slices       Q, Z (R42)
+``<level>.gds``                 layout with filler cells of every Vt, the slices       AB, AC (R43)
                                 merged into the top, the fakeram macros empty cells;
                                 the flow adds no metal fill
-``<level>.lef``                 abstract, occupied layers bloated                      Q, Z, b79e048
-``<level>.v``                   netlist without filler and tap cells, identical to     Q, Z, b79e048
+``<level>.lef``                 abstract, occupied layers bloated                      AB, AC (R43) 
+``<level>.v``                   netlist without filler and tap cells, identical to     AB, AC (R43) 
                                 the sign-off runs' netlists
-``<level>_physical.v``          netlist with every cell                                Q, Z, b79e048
-``<level>_SS.spef``,            OpenRCX extraction with the flow's cut resistances     Q, Z, b79e048
+``<level>_physical.v``          netlist with every cell                                AB, AC (R43) 
+``<level>_SS.spef``,            OpenRCX extraction with the flow's cut resistances     AB, AC (R43) 
 ``_TT.spef``, ``_FF.spef``
-``<level>_SS.lib``,             timing models, each corner written in a session of     Q, Z, b79e048
+``<level>_SS.lib``,             timing models, each corner written in a session of     AB, AC (R43) 
 ``_TT.lib``, ``_FF.lib``        its own; the top's reads the slice's model of the
                                 same corner
-``<level>_<mode>.sdc``          constraints of each mode (top: func, sw_off, shift;    Q, Z, b79e048
+``<level>_<mode>.sdc``          constraints of each mode (top: func, sw_off, shift;    AB, AC (R43) 
                                 slice: func, shift), as sign-off reads them
 =============================== ====================================================== ========================
 
 The platform has a single RC model, so the three SPEF files of a level hold
-the same values, and they equal the sign-off runs' extraction of Q and Z
-apart from the date line. The slice's models are identical to the views from
-which Z was built. A timing model is written from the functional constraints
+the same values. A timing model is written from the functional constraints
 without ``set_driving_cell``, because ``write_timing_model`` would count the
 driver into every arc, and with a source latency of 0, which the level
 above supplies. Each mode's SDC is written out with its budgets resolved, so
@@ -447,78 +450,70 @@ checksum of every file. The power intent ``upf/mcr_top.upf`` is kept in the
 repository and is not copied.
 
 The slice's model was compared with the flat timing of its netlist and SPEF
-on the boundary paths (``make handoff-boundary``). Both runs time the top's
-netlist and SPEF of Z with the func constraints, the first with the four
-slices as Q's netlist and SPEF, the second with the four slices as the
-hand-off model of the same corner. The worst path through each class of
-slice pins is given below, with the model's slack less the flat slack.
-Inputs end at the slice's pin in the model and at the slice's register in
-the flat run, so for them only the slack compares.
+on the boundary paths (``make handoff-boundary``, part of ``make signoff``).
+Both runs time the top's netlist and SPEF of AC with the func constraints,
+the first with the four slices as AB's netlist and SPEF, the second with the
+four slices as the hand-off model of the same corner. The worst path through
+each class of slice pins is given below, with the model's slack less the
+flat slack (AC and AB, R43; 252 s). Inputs end at the slice's pin in the
+model and at the slice's register in the flat run, so for them only the
+slack compares.
 
 ============ ============== ========== ========== ==========
 Check        Class          Flat (ps)  Model (ps) Difference
 ============ ============== ========== ========== ==========
-setup, SS    broadcast      40.0       62.7       +22.7
-setup, SS    admission      116.9      121.8      +4.9
-setup, SS    transmit       216.8      200.1      -16.7
-setup, SS    credit         310.8      358.7      +47.9
-setup, SS    configuration  158.7      162.8      +4.1
-hold, FF     broadcast      -7.8       -0.3       +7.5
-hold, FF     admission      68.6       73.1       +4.5
-hold, FF     transmit       41.6       82.2       +40.6
-hold, FF     credit         -0.2       12.4       +12.6
-hold, FF     configuration  12.6       21.3       +8.7
+setup, SS    broadcast      35.0       56.2       +21.2
+setup, SS    admission      94.4       99.9       +5.5
+setup, SS    transmit       227.1      240.1      +13.0
+setup, SS    credit         247.6      303.9      +56.3
+setup, SS    configuration  179.8      183.7      +3.9
+hold, FF     broadcast      4.9        6.3        +1.4
+hold, FF     admission      50.4       54.6       +4.2
+hold, FF     transmit       38.9       54.0       +15.1
+hold, FF     credit         22.9       31.2       +8.3
+hold, FF     configuration  19.4       31.0       +11.6
 ============ ============== ========== ========== ==========
 
-The flat setup slacks equal those of record R42. The model is optimistic on
-the broadcast and credit inputs, by 22.7 and 47.9 ps of setup at SS and 7.5
-and 12.6 ps of hold at FF, and it hides two hold misses of the flat run at FF
-(broadcast -7.8 ps into ``u_slice2/u_ingress.write_data[193]``, credit
--0.2 ps into ``u_slice2/u_select.return_input_card[2]``). On the outputs the
-model's clock to output is 4.1 to 4.8 ps early at SS in setup and 4.5 to
-6.2 ps late at FF in hold. The transmit class also moves its required time
-(-21.0 ps in setup at SS, -34.4 ps in hold at FF): its output delay counts
-from the register nearest the mean clock arrival, which the model run takes
-over the top's registers alone. The same run gives setup at FF and hold at
-SS, where the model's slack lies 36.3 ps below to 40.7 ps above the flat
-slack (setup) and 0.7 to 35.2 ps above it (hold). It took 283 s and 2.8 GB.
+The flat setup slacks equal those of the flat timing check (R43). The model
+is optimistic on every class in setup at SS and hold at FF, by up to 56.3 ps
+(credit setup) and 15.1 ps (transmit hold); an integrator's margins must
+cover that. No boundary path misses flat on AC and AB. On Q and Z the model
+had hidden two flat hold misses at FF (broadcast -7.8 ps, credit -0.2 ps;
+R42, scripts of b79e048).
 
 11. Not signed off
 ==================
 
-The sign-off run of Z ended with ``SIGNOFF FAIL`` only on a stale pending
-row, and that of Q with ``SIGNOFF OPEN``. The items that are open are listed
-below.
+The sign-off run of AC ended with ``SIGNOFF FAIL`` on DRC, and that of AB
+with ``SIGNOFF OPEN``. The items that are open are listed below.
 
 =============================== =============================================== ==============
 Item                            Figure                                          Run
 =============================== =============================================== ==============
-Top setup and hold              setup -14.2 ps at SS on 3 endpoints, output     Z (R42)
-                                setup -34.9 ps on ``scan_out[0]``, hold
-                                -18.9 ps at FF on 172 endpoints
-Top clocks                      port registers up to 110.4 ps from their mean   Z (R42)
-Top electrical                  42 pins over the slew limit at SS, worst        Z (R42)
-                                351.9 ps
-Flat timing of both levels      setup -74.3 ps at SS on 429 endpoints inside    Z and Q (R42)
-                                the slices, hold -18.9 ps at FF on 206
-                                endpoints of the top's egress slots
-Boundary hold at FF             broadcast -7.8 ps and credit -0.2 ps flat,      b79e048
-                                among the flat run's 206 hold misses, which
-                                the slice's model shows as -0.3 and +12.4 ps
-Clock insertion and skew        747.3 ps and 203.8 ps, limits 600 and 100 ps    Z and Q (R42)
-Isolation in the netlist        eight outputs of ``u_slice3`` drive a           b79e048
-                                ``VDD`` hold buffer ahead of their clamp
-Slice slack                     setup -74.7 ps at SS on 106 endpoints, hold     Q (R42)
-                                -1.6 ps at SS and -0.03 ps at FF on one input
-Slice clocks                    port registers up to 53.8 ps from their mean    Q (R42)
-Slice electrical                32 pins over the slew limit at SS               Q (R42)
-Slice IR drop                   1.03% on ``VDD``, limit 0.4%                    Q (R42)
-Slice utilization               56.3% against 54% within 2 points               Q (R42)
-Mutants                         13 of 20 caught in control logic (14 needed)    Z (R42)
+Top DRC                         10 markers of the kit's even-width rules on     AC (R43)
+                                the trunk's M4 and M5 wires; the flow's fix
+                                (three times the width) is not yet run
+Top setup and hold              setup -30.4 ps at SS on 21 endpoints, output    AC (R43)
+                                setup -7.1 ps on ``scan_out[0]``, hold
+                                -1.2 ps at FF on 1 endpoint
+Top clocks                      port registers up to 149.6 ps from their mean   AC (R43)
+Top electrical                  4 pins over the slew limit at SS, worst         AC (R43)
+                                448.4 ps
+Flat timing of both levels      setup -77.4 ps at SS on 189 endpoints and       AC and AB
+                                hold -3.6 ps at FF on 9, all inside the         (R43)
+                                slices
+Clock insertion and skew        773.5 ps and 248.5 ps, limits 600 and 100 ps    AC and AB
+                                                                                (R43)
+Slice slack                     setup -77.8 ps at SS on 43 endpoints, hold      AB (R43)
+                                -3.6 ps at FF on 2
+Slice electrical                70 pins over the slew limit at SS               AB (R43)
+Slice IR drop                   1.04% on ``VSS``, 0.88% on ``VDD``, limit       AB (R43)
+                                0.4%
+Slice utilization               56.7% against 54% within 2 points               AB (R43)
+Mutants                         13 of 20 caught in control logic (14 needed)    AC (R43)
 =============================== =============================================== ==============
 
-The scan shift simulation last ran on earlier routed netlists and was not
-run on Z and Q. No UPF-aware simulation or static low-power check has been
+No UPF-aware simulation or static low-power check has been
 run, because the tools at hand cannot read the UPF. The clamps are the kit's
 ``AND2x2_ASAP7_75t_R`` cells, whose data input floats while ``VDD_SW`` is
 off, and the kit gives no figure for a cell with a floating input.
