@@ -52,6 +52,8 @@ The tools that the project needs are installed on the build machine, not in this
 | `make top`, `top-cts`, `top-groute`, `top-route`, `top-gds` | slice views, then the top to placement and the early IR run, then clock trees, routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level (all modes), the project's own checks and their bad-input cases, and the hand-off views; run it with `-k` |
 | `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make handoff-boundary` | the slice's hand-off Liberty against flat timing of its netlist and SPEF on the worst boundary path of each class |
+| `make upf-check-netlist`, `fourstate-cards16-netlist` | the UPF check and the 16-card run on the final netlists |
 | `make fourstate`, `upf-check` | the four-state Icarus runs and the UPF check (section below) |
 | `make scan-shift-slice`, `scan-shift-top` | the scan shift simulation of every chain (section below) |
 | `make flat-timing` | both levels' netlists and SPEF linked flat in OpenSTA, every mode at SS and FF |
