@@ -508,3 +508,14 @@ another, so it would take longer than the sum above on the critical path.
 * Slice slew (70 pins), slice IR (1.04%), slice utilization (56.7%), the
   top's last setup and hold misses (-30.4 ps, -7.1 ps, -1.2 ps) and 4 slew
   pins, and the top draw's control mutants.
+
+11. The trunk at three times the width, to global routing (trial t10)
+=====================================================================
+
+After AC's sign-off, the trial top of section 5 was run again from its
+placement with the trunk's rule at three times the minimum width
+(4c0e418): its global routing ended with no overflow and read -156.1 ps,
+TNS -3.29 ns, hold -22.0 ps and 88 slew pins after its second route (with
+twice the width: -137.4 ps, -4.12 ns, -56.9 ps and 68). Whether the new
+widths pass DRC needs detailed routing and the sign-off deck, which were not
+run.
