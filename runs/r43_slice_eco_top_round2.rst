@@ -473,7 +473,7 @@ margins must cover that.
 9. Stage times
 ==============
 
-This session's machine was new, so both levels were built from an empty
+The machine was new, so both levels were built from an empty
 build folder. The parts, each stage at its pinned thread count:
 
 =====================================  ==========  ===========
