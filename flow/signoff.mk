@@ -2,21 +2,31 @@
 # signoff.mk: whole sign-off of both levels and the own checks
 # ============================================================================
 
-SIGNOFF_CORES ?= 8
 SIGNOFF_OUT   ?= build/signoff
+# The slice's sign-off runs beside the top's layout (six threads, twelve in
+# detailed routing) and the top's beside its hand-off views (four) and the
+# netlist simulations (one each).
+SIGNOFF_SLICE_CORES ?= 8
+SIGNOFF_TOP_CORES   ?= 10
 
-.PHONY: signoff signoff-slice signoff-top signoff-checks signoff-cases signoff-boundary top-sources top-sources-check
+.PHONY: signoff signoff-slice signoff-top signoff-checks signoff-checks-netlist signoff-checks-layout \
+        signoff-cases signoff-cases-final signoff-boundary top-sources top-sources-check
 
 # Every level from a clean checkout to GDS, then the command and the project's
-# own scripts. Run with make -k, so that one miss does not hide the rest.
-signoff: signoff-slice signoff-top signoff-checks signoff-cases handoff signoff-boundary
+# own scripts. Run it as make -k -j 4 signoff: one miss then does not hide the
+# rest, and the parts that do not wait for each other run side by side (the
+# slice's sign-off and hand-off views beside the top's layout; the top's
+# sign-off beside its views and the netlist checks). The own checks run in
+# make processes of their own, one target at a time, in an order that keeps
+# two of them from building the same file.
+signoff: signoff-slice signoff-top signoff-checks signoff-cases-final handoff signoff-boundary
 
 signoff-slice: build/mcr_slice/final.gds
-	signoff run signoff/mcr_slice.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mcr_slice \
+	signoff run signoff/mcr_slice.toml --record -j $(SIGNOFF_SLICE_CORES) --out $(SIGNOFF_OUT)/mcr_slice \
 	  2>&1 | tee build/mcr_slice/logs/signoff.log
 
 signoff-top: build/mcr_top/final.gds top-sources-check signoff-slice
-	signoff run signoff/mcr_top.toml --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/mcr_top \
+	signoff run signoff/mcr_top.toml --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/mcr_top \
 	  2>&1 | tee build/mcr_top/logs/signoff.log
 
 # ----------------------------------------------------------------------------
@@ -36,10 +46,18 @@ top-sources-check: build/mcr_top/6_pdn.odb
 # ----------------------------------------------------------------------------
 # Own checks beside the command, and the bad inputs that each must reject
 # ----------------------------------------------------------------------------
-signoff-checks: signoff-top
-	$(MAKE) --no-print-directory -k fourstate upf-check scan-shift-slice scan-shift-top \
-	  flat-timing clock-insertion utilization ir-clamp-strip \
+signoff-checks: signoff-checks-netlist signoff-checks-layout
+
+# Simulations and the UPF check read the final netlists only, so they run
+# beside the top's sign-off.
+signoff-checks-netlist: build/mcr_slice/final.odb build/mcr_top/final.odb
+	$(MAKE) --no-print-directory -k -j 1 fourstate upf-check scan-shift-slice scan-shift-top \
 	  fourstate-cards16-switch fourstate-cards16-netlist upf-check-netlist
+
+# Flat timing, insertion, utilization and the strip's drop read the sign-off
+# runs' layouts, parasitics and drop maps.
+signoff-checks-layout: signoff-top
+	$(MAKE) --no-print-directory -k -j 1 flat-timing clock-insertion utilization ir-clamp-strip
 
 # The slice's hand-off Liberty against flat timing of its netlist and SPEF on
 # the boundary paths; it reads the views and the top's sign-off parasitics.
@@ -47,8 +65,13 @@ signoff-boundary: handoff signoff-top
 	$(MAKE) --no-print-directory handoff-boundary
 
 signoff-cases:
-	$(MAKE) --no-print-directory -k fourstate-cases scan-shift-case checks-cases ir-clamp-strip-case \
+	$(MAKE) --no-print-directory -k -j 1 fourstate-cases scan-shift-case checks-cases ir-clamp-strip-case \
 	  fourstate-cards16-switch-case fourstate-cards16-netlist-case upf-check-netlist-case
+
+# In make signoff the cases wait for the netlist checks, since the netlist
+# cases read the final netlists and share their compiled benches.
+signoff-cases-final: signoff-checks-netlist
+	$(MAKE) --no-print-directory signoff-cases
 
 # ----------------------------------------------------------------------------
 # Layout pictures of the routed levels, for the run records
