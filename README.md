@@ -50,7 +50,7 @@ The tools that the project needs are installed on the build machine, not in this
 | `make ci` | the test command (what `.ci/run` calls): the testbench at both levels with coverage and mutants, the slice through global placement, layout and early sign-off checks at both levels, and the floorplan rules |
 | `make slice`, `slice-cts`, `slice-groute`, `slice-route`, `slice-gds` | slice to global placement, clock tree, global and detailed routing, hand-off database and GDS |
 | `make top`, `top-cts`, `top-groute`, `top-route`, `top-gds` | slice views, then the top to placement and the early IR run, then clock trees, routing and GDS |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level (all modes), the project's own checks and their bad-input cases, and the hand-off views; run it with `-k` |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level (all modes), the project's own checks and their bad-input cases, and the hand-off views; run it as `make -k -j 4 signoff` |
 | `make handoff` | GDS, abstract LEF, Liberty for SS, TT and FF (one session each), netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make handoff-boundary` | the slice's hand-off Liberty against flat timing of its netlist and SPEF on the worst boundary path of each class |
 | `make upf-check-netlist`, `fourstate-cards16-netlist` | the UPF check and the 16-card run on the final netlists |
