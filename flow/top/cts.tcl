@@ -639,6 +639,205 @@ foreach pin $slice_pins {
 }
 close $report
 puts [exec cat $top_dir/reports/8_cts_balance.txt]
+
+# ---- Leaves trimmed to the target ------------------------------------------------
+# The builder balances its branches on its own estimate, and after the chains
+# above the top's registers still spread from 527 to 706 ps on this stage's
+# estimates (run AC): 65 of 485 register leaves came over 25 ps after the
+# target and 13 before it. The late ones hang behind a long single stage (a
+# BUFx12f driving 140 um of wire to u_cfg_west's leaf) or a far leaf; the
+# credit lanes' card pipes on such leaves were the port registers 149.6 ps
+# from their mean at sign-off (R43). Each leaf whose registers' mean lies
+# more than 15 ps from the target is moved: a late leaf to an earlier net of
+# its own branch (never above its clock gate), through BUFx12f repeaters
+# spread from that net's driver towards the leaf; an early leaf behind a
+# chain of BUFx2 at its own input, whose small input keeps the shared net
+# above as it was (BUFx12f there loaded the gated branches' nets and made
+# every leaf on them 30 to 50 ps later, in a first trial). The chains are
+# sized from a first guess and sized again twice from what they gave.
+set trim_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set trim_delay    [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set trim_window 15.0
+set repeater_reach [ord::microns_to_dbu 60]
+set top_registers [dict create]
+foreach pin [top_register_pins] {
+  dict set top_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+}
+proc pin_arrival {inst pin} {
+  set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} { return "" }
+  return $arrival
+}
+# Leaves: buffers whose output net clocks top registers and nothing else
+proc register_leaves {} {
+  global block top_registers
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} { continue }
+    if {[string match clkbuf_trunk* [$inst getName]]} { continue }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+    set pins {}
+    set only_registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set name [[$iterm getInst] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [dict exists $top_registers $name]} {
+        lappend pins [dict get $top_registers $name]
+      } else {
+        set only_registers 0
+      }
+    }
+    if {$only_registers && [llength $pins] > 0} { lappend leaves [list $inst $pins] }
+  }
+  return $leaves
+}
+# The nets above a leaf, earliest last, up to its clock gate's output or the
+# port buffer's net: {net driver arrival x y}
+proc branch_above {inst} {
+  set above {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { break }
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq ""} { break }
+    set output [expr {[$driver findITerm Y] ne "NULL" ? "Y" : "GCLK"}]
+    lassign [centre [$driver findITerm $output]] x y
+    lappend above [list $net $driver [pin_arrival $driver $output] $x $y]
+    if {$output eq "GCLK" || [$net getName] eq "clk_port_buffered" || [$driver findITerm A] eq "NULL"} { break }
+    set inst $driver
+  }
+  return $above
+}
+# A chain of count buffers from feed to the leaf's input, the k-th at k/count
+# of the way from (x0, y0) to the leaf; an earlier chain of the same name
+# goes first. With no stage the leaf hangs on feed directly.
+proc trim_chain {name master feed leaf count x0 y0} {
+  global block
+  set input [$leaf findITerm A]
+  $input disconnect
+  set k 0
+  while {[set old [$block findInst ${name}_$k]] ne "NULL"} {
+    set net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr k
+  }
+  lassign [centre $input] x1 y1
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $master ${name}_$k]
+    set fraction [expr {double($k) / $count}]
+    $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${name}_${k}_clk]
+    $feed setSigType CLOCK
+    [$buffer findITerm Y] connect $feed
+  }
+  $input connect $feed
+}
+
+# Measured on legal positions: on run AC the gated leaves' registers read
+# about 50 ps earlier before the tree's buffers were legalized than after.
+detailed_placement -max_displacement {1000 250}
+estimate_parasitics -placement
+# Every leaf is measured before any is moved: a net whose loads change loses
+# its estimated wire until the next estimate, and the leaves still on it
+# then read 40 to 50 ps early (a first trial trimmed them from such readings).
+set measured {}
+foreach entry [register_leaves] {
+  lassign $entry leaf pins
+  lappend measured [list $leaf $pins [mean [clock_arrivals $pins]] [pin_arrival $leaf A] [branch_above $leaf]]
+}
+set trims {}
+set index 0
+foreach entry $measured {
+  lassign $entry leaf pins mean_before input_arrival above
+  set error [expr {$mean_before - $target}]
+  if {abs($error) <= $trim_window} { continue }
+  if {$input_arrival eq ""} { continue }
+  lassign [centre [$leaf findITerm A]] leaf_x leaf_y
+  if {$error < 0} {
+    # Early: a chain at the leaf's own input
+    set master $trim_delay
+    set stage 15.0
+    set feed [[$leaf findITerm A] getNet]
+    set count [expr {max(1, round(-$error / $stage))}]
+    set x0 $leaf_x; set y0 $leaf_y
+    set minimum 0
+  } else {
+    # Late: the latest net above that leaves room for the repeaters
+    set master $trim_repeater
+    set stage 18.0
+    set wanted [expr {$input_arrival - $error}]
+    set chosen ""
+    foreach candidate [lrange $above 1 end] {
+      lassign $candidate net driver arrival x y
+      if {$arrival eq ""} { continue }
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      set minimum [expr {max(1, int(ceil(double($distance) / $repeater_reach)))}]
+      if {$arrival + $stage * $minimum <= $wanted} { set chosen $candidate; break }
+    }
+    if {$chosen eq ""} { continue }
+    lassign $chosen feed driver arrival x0 y0
+    set count [expr {max($minimum, round(($wanted - $arrival) / $stage))}]
+  }
+  set name clkbuf_trim_$index
+  incr index
+  trim_chain $name $master $feed $leaf $count $x0 $y0
+  lappend trims [list $name $master $stage $leaf $pins $feed $count $minimum $x0 $y0 $mean_before]
+}
+# Sized again from the delay that the first chains gave, twice
+foreach round {second third} {
+  detailed_placement -max_displacement {1000 250}
+  estimate_parasitics -placement
+  set errors [lmap trim $trims {expr {[mean [clock_arrivals [lindex $trim 4]]] - $target}}]
+  set resized {}
+  foreach trim $trims error $errors {
+    lassign $trim name master stage leaf pins feed count minimum x0 y0 mean_before
+    set better [expr {max($minimum, $count - round($error / $stage))}]
+    if {abs($error) > 8.0 && $better != $count} {
+      trim_chain $name $master $feed $leaf $better $x0 $y0
+      set trim [lreplace $trim 6 6 $better]
+    }
+    lappend resized $trim
+  }
+  set trims $resized
+}
+# A buffer that fed only moved leaves is left without a load, and goes
+set unloaded 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]] \
+        && ![string match wire* [$inst getName]]} { continue }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
+    set net [$output getNet]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { continue }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr unloaded
+    set removed 1
+  }
+}
+detailed_placement -max_displacement {1000 250}
+estimate_parasitics -placement
+set report [open $top_dir/reports/8_cts_trim.txt w]
+puts $report "buffers left without a load and removed: $unloaded"
+puts $report [format "target %.1f ps, window %.1f ps, leaves moved %d" $target $trim_window [llength $trims]]
+foreach trim $trims {
+  lassign $trim name master stage leaf pins feed count minimum x0 y0 mean_before
+  puts $report [format "%-18s %-46s %3d registers %2d x %-20s from %-44s mean %.1f -> %.1f ps" \
+    $name [$leaf getName] [llength $pins] $count [$master getName] [$feed getName] $mean_before [mean [clock_arrivals $pins]]]
+}
+set arrivals [clock_arrivals [top_register_pins]]
+puts $report [format "top registers after trimming: %.1f to %.1f ps, mean %.1f" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+close $report
+puts [exec cat $top_dir/reports/8_cts_trim.txt]
 detailed_placement -max_displacement {1000 250}
 
 # ---- Port budgets from the built tree -------------------------------------
