@@ -426,6 +426,18 @@ groups (500 to 590 registers) take 157 to 264 ps below their gate, and the
 free registers are delayed to match, so its registers sit about 500 ps after
 the pin before any balance (R35).
 
+Top leaves. After the tree and its delay chains the top's registers still
+spread from 527 to 706 ps on the clock-tree stage's estimates (run AC), with
+255 of 9,882 registers more than 50 ps from their mean. The late leaves hang
+behind one long stage, such as a BUFx12f driving 140 um of wire to
+``u_cfg_west``'s leaf, and the early ones sit on short gated branches. Each
+leaf whose registers' mean lies more than 15 ps from the target is therefore
+moved. A late leaf is fed from an earlier net of its own branch, never above
+its clock gate, through BUFx12f repeaters at most 60 um apart, and an early
+leaf gets a chain of BUFx2 at its input, whose small input leaves the shared
+net above unchanged. On AC's placement this brought the registers to 544 to
+658 ps with 59 more than 50 ps from the mean (R44).
+
 Taken together, a slice register sees 272 + 301.5 = 574 ps on average and
 up to 272 + 353 = 625 ps, over the 600 ps limit before OCV, and the slice's
 own spread of about 100 ps alone uses the skew limit. The budget of the
