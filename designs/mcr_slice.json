@@ -58,6 +58,8 @@
       "+test=latency",
       "+test=multicast +seed=1",
       "+test=backpressure",
+      "+test=buffer_release",
+      "+test=buffer_reuse",
       "+test=config",
       "+test=core_reset",
       "+test=ahb_reset",

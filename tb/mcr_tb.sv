@@ -1152,18 +1152,20 @@ module mcr_tb;
     join_none
     power_on();
     case (test_name)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "multicast":    test_multicast();
-      "backpressure": test_backpressure();
-      "config":       test_config();
-      "core_reset":   test_core_reset();
-      "ahb_reset":    test_ahb_reset();
-      "isolation":    test_isolation();
-      "errors":       test_errors();
-      "regmap":       test_regmap();
-      "short_reset":  test_short_reset();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "multicast":      test_multicast();
+      "backpressure":   test_backpressure();
+      "buffer_release": test_buffer_release();
+      "buffer_reuse":   test_buffer_reuse();
+      "config":         test_config();
+      "core_reset":     test_core_reset();
+      "ahb_reset":      test_ahb_reset();
+      "isolation":      test_isolation();
+      "errors":         test_errors();
+      "regmap":         test_regmap();
+      "short_reset":    test_short_reset();
+      default:          fail($sformatf("unknown test %s", test_name));
     endcase
     ahb_sync();
     $display("cycles %0d, cells %0d, tm cells %0d, copies %0d %0d %0d %0d, longest AHB wait %0d",

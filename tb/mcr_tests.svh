@@ -282,6 +282,188 @@
   endtask
 
   // ==========================================================================
+  // Held cells against copies released from other buffers
+  // ==========================================================================
+
+  // Each cell goes to the same local card in all four slices, so every slice
+  // holds the same cells in the same buffers.
+  localparam int HOLD_GROUP      = 430;
+
+  // Cells a queue takes while nothing leaves it
+  localparam int HELD_CARD_LIMIT = 10;
+
+  // Least loaded local card, card 7 only when allowed
+  function automatic int least_held(int held[8], bit allow_last);
+    int chosen;
+    chosen = 0;
+    for (int card = 1; card < (allow_last ? 8 : 7); card++)
+      if (held[card] < held[chosen]) chosen = card;
+    return chosen;
+  endfunction
+
+  task automatic wait_ingress_idle();
+    while (stimulus.pp_queue.size() > 0 || pp_presenting) @(posedge clk);
+    wait_cycles(40);
+  endtask
+
+  // Card 7 of each slice holds the cells of buffers trigger and trigger + 1 at
+  // its head, and gets credit for exactly those two copies. Three new cells
+  // then take the two freed buffers and the first one above the fill, so a
+  // held buffer freed by mistake is overwritten and its copy fails the model.
+  // Each victim lies 32 or 64 buffers from its trigger, and the copy from
+  // trigger + 1 comes between the trigger's release and the new cells.
+  task automatic test_buffer_release();
+    int triggers[4];
+    int victims[4];
+    int held[8];
+    int last;
+    int card;
+    int waited;
+    int copies_before;
+
+    watchdog_cycles = 40000;
+    triggers = '{13, 45, 60, 66};
+    victims  = '{77, 77, 28, 2};
+    exit_isolation();
+    for (int c = 0; c < 8; c++) ahb.set_group(HOLD_GROUP + c, 32'h0101_0101 << c);
+    ahb_sync();
+    return_delay_low  = 4;
+    return_delay_high = 40;
+
+    foreach (triggers[n]) begin
+      last = triggers[n] + 1 > victims[n] ? triggers[n] + 1 : victims[n];
+      foreach (held[c]) held[c] = 0;
+      copies_before = copies_sent[0] + copies_sent[1] + copies_sent[2] + copies_sent[3];
+
+      // Fill
+      for (int b = 0; b <= last; b++) begin
+        if (b == triggers[n] || b == triggers[n] + 1) card = 7;
+        else card = least_held(held, b > triggers[n] + 1);
+        held[card]++;
+        stimulus.send_cell(10'(HOLD_GROUP + card), 0, 0);
+      end
+      foreach (held[c])
+        if (held[c] > HELD_CARD_LIMIT) fail($sformatf("buffer release: %0d cells held for card %0d", held[c], c));
+      wait_ingress_idle();
+      for (int k = 0; k < SLICES; k++) ahb.check(slice_address(k, OFFSET_QUEUED), 32'(last + 1), 1);
+      ahb_sync();
+      if (copies_sent[0] + copies_sent[1] + copies_sent[2] + copies_sent[3] != copies_before)
+        fail("buffer release: copies left cards without credit");
+
+      // Two copies of card 7
+      for (int k = 0; k < SLICES; k++) begin
+        hold_returns[k * 8 + 7] = 1;
+        ahb.set_limit(k * 8 + 7, 2);
+      end
+      ahb_sync();
+      waited = 0;
+      while (waited < 400 && (outstanding[7] < 2 || outstanding[15] < 2 || outstanding[23] < 2 || outstanding[31] < 2)) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 400) fail("buffer release: card 7 did not send its two copies");
+      wait_cycles(20);
+      held[7] -= 2;
+
+      // New cells into the freed buffers and above
+      for (int m = 0; m < 3; m++) begin
+        card = least_held(held, 1);
+        held[card]++;
+        stimulus.send_cell(10'(HOLD_GROUP + card), 0, 0);
+      end
+      wait_ingress_idle();
+      for (int k = 0; k < SLICES; k++) ahb.check(slice_address(k, OFFSET_QUEUED), 32'(last + 2), 1);
+      ahb_sync();
+
+      // Every copy released
+      for (int c = 0; c < CARDS; c++) begin
+        hold_returns[c] = 0;
+        ahb.set_limit(c, 16);
+      end
+      drain(4000);
+      check_credits(0, 31);
+      for (int c = 0; c < CARDS; c++) ahb.set_limit(c, 0);
+      ahb_sync();
+      wait_cycles(60);
+    end
+    check_counters(0, 0, 0, 0);
+  endtask
+
+  // ==========================================================================
+  // One buffer reused under a fixed hold
+  // ==========================================================================
+
+  // Slices 0, 2 and 3 hold 57, 25 and 41 cells for local cards 0 to 5 and
+  // slice 1 holds none, so each reused cell lands in the buffer just above the
+  // hold with two copies, or eight in slice 1. A freed buffer that is not
+  // counted back is lost for good, and 240 reuses take the free count below
+  // the admission margin.
+  localparam int REUSE_GROUP = 470;
+  localparam int REUSE_CELLS = 240;
+  localparam int REUSE_HOLD  = 57;
+
+  function automatic int reuse_waiting(bit [31:0] cards);
+    int count;
+    count = 0;
+    for (int c = 0; c < CARDS; c++) if (cards[c]) count += copies.mandatory(c, c);
+    return count;
+  endfunction
+
+  task automatic test_buffer_reuse();
+    bit [31:0] reuse_cards;
+    bit [31:0] hold_cards;
+    int        held[SLICES];
+    int        waited;
+
+    watchdog_cycles = 30000;
+    reuse_cards = 32'hC0C0_FFC0;
+    hold_cards  = 32'h3F3F_003F;
+    held = '{REUSE_HOLD, 0, 25, 41};
+    exit_isolation();
+    for (int c = 0; c < CARDS; c++) if (reuse_cards[c]) ahb.set_limit(c, 4);
+    for (int c = 0; c < 6; c++) begin
+      ahb.set_group(HOLD_GROUP + c, 32'h0101_0001 << c);
+      ahb.set_group(HOLD_GROUP + 8 + c, 32'h0100_0001 << c);
+      ahb.set_group(HOLD_GROUP + 16 + c, 32'h0000_0001 << c);
+    end
+    ahb.set_group(REUSE_GROUP, reuse_cards);
+    ahb_sync();
+    return_delay_low  = 4;
+    return_delay_high = 30;
+
+    // Hold
+    for (int n = 0; n < REUSE_HOLD; n++) begin
+      int variant;
+      variant = n < held[2] ? 0 : n < held[3] ? 8 : 16;
+      stimulus.send_cell(10'(HOLD_GROUP + variant + n % 6), 0, 0);
+    end
+    wait_ingress_idle();
+    for (int k = 0; k < SLICES; k++) ahb.check(slice_address(k, OFFSET_QUEUED), 32'(held[k]), 1);
+    ahb_sync();
+
+    // Reuse, one cell at a time
+    for (int n = 0; n < REUSE_CELLS; n++) begin
+      stimulus.send_cell(10'(REUSE_GROUP), 0, 0);
+      waited = 0;
+      while ((stimulus.pp_queue.size() > 0 || pp_presenting || reuse_waiting(reuse_cards) > 0) && waited < 300) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 300) begin
+        fail($sformatf("buffer reuse: ingress stopped after %0d reused cells", n));
+        break;
+      end
+    end
+    for (int k = 0; k < SLICES; k++) ahb.check(slice_address(k, OFFSET_QUEUED), 32'(held[k]), 1);
+
+    // Held cells released
+    for (int c = 0; c < CARDS; c++) if (hold_cards[c]) ahb.set_limit(c, 4);
+    drain(4000);
+    check_credits(0, 31);
+    check_counters(0, 0, 0, 0);
+  endtask
+
+  // ==========================================================================
   // Configuration under traffic
   // ==========================================================================
 
