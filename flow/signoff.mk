@@ -9,8 +9,9 @@ SIGNOFF_OUT   ?= build/signoff
 SIGNOFF_SLICE_CORES ?= 8
 SIGNOFF_TOP_CORES   ?= 10
 
-.PHONY: signoff signoff-slice signoff-top signoff-checks signoff-checks-netlist signoff-checks-layout \
-        signoff-cases signoff-cases-final signoff-boundary top-sources top-sources-check
+.PHONY: signoff signoff-slice signoff-top signoff-slice-run signoff-top-run signoff-checks \
+        signoff-checks-netlist signoff-checks-layout signoff-cases signoff-cases-final signoff-boundary \
+        top-sources top-sources-check
 
 # Every level from a clean checkout to GDS, then the command and the project's
 # own scripts. Run it as make -k -j 4 signoff: one miss then does not hide the
@@ -21,13 +22,28 @@ SIGNOFF_TOP_CORES   ?= 10
 # two of them from building the same file.
 signoff: signoff-slice signoff-top signoff-checks signoff-cases-final handoff signoff-boundary
 
-signoff-slice: build/mcr_slice/final.gds
+# The command exits with an error unless the level is signed off, and in R44
+# that kept make from running the checks that read its parasitics. A run
+# therefore counts as done once its report exists (the command empties its
+# folder first, so a run that stops leaves none), and signoff-slice and
+# signoff-top fail afterwards unless the verdict is SIGNOFF PASS.
+signoff-slice-run: build/mcr_slice/final.gds
 	signoff run signoff/mcr_slice.toml --record -j $(SIGNOFF_SLICE_CORES) --out $(SIGNOFF_OUT)/mcr_slice \
-	  2>&1 | tee build/mcr_slice/logs/signoff.log
+	  2>&1 | tee build/mcr_slice/logs/signoff.log || true
+	@test -s $(SIGNOFF_OUT)/mcr_slice/report.json || { echo "signoff left no report for mcr_slice"; exit 1; }
 
-signoff-top: build/mcr_top/final.gds top-sources-check signoff-slice
+signoff-top-run: build/mcr_top/final.gds top-sources-check signoff-slice-run
 	signoff run signoff/mcr_top.toml --record -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_OUT)/mcr_top \
-	  2>&1 | tee build/mcr_top/logs/signoff.log
+	  2>&1 | tee build/mcr_top/logs/signoff.log || true
+	@test -s $(SIGNOFF_OUT)/mcr_top/report.json || { echo "signoff left no report for mcr_top"; exit 1; }
+
+signoff-slice: signoff-slice-run
+	@grep -q '^SIGNOFF PASS mcr_slice' build/mcr_slice/logs/signoff.log || \
+	  { grep '^SIGNOFF' build/mcr_slice/logs/signoff.log; exit 1; }
+
+signoff-top: signoff-top-run
+	@grep -q '^SIGNOFF PASS mcr_top' build/mcr_top/logs/signoff.log || \
+	  { grep '^SIGNOFF' build/mcr_top/logs/signoff.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Bump feed points
@@ -56,12 +72,12 @@ signoff-checks-netlist: build/mcr_slice/final.odb build/mcr_top/final.odb
 
 # Flat timing, insertion, utilization and the strip's drop read the sign-off
 # runs' layouts, parasitics and drop maps.
-signoff-checks-layout: signoff-top
+signoff-checks-layout: signoff-top-run
 	$(MAKE) --no-print-directory -k -j 1 flat-timing clock-insertion utilization ir-clamp-strip
 
 # The slice's hand-off Liberty against flat timing of its netlist and SPEF on
 # the boundary paths; it reads the views and the top's sign-off parasitics.
-signoff-boundary: handoff signoff-top
+signoff-boundary: handoff signoff-top-run
 	$(MAKE) --no-print-directory handoff-boundary
 
 signoff-cases:

@@ -87,3 +87,41 @@ The latest registers left are ``u_egress.tm_bitmap`` on
 that moving the leaf changes its mean but not its spread. The latest trimmed
 leaves end 15 to 47 ps after the target, where the repeaters that their
 distance needs already take more than the delay to be removed.
+
+7. The slice's release index pre-decoded (t14)
+==============================================
+
+The slice's worst path in AB runs from ``u_ingress.release_valid`` through
+the 256-way decode of ``release_index`` to the 1,024 remaining-count
+registers (-77.8 ps, R43). In t14 the index was registered as two one-hot
+parts beside the counts, the group of 32 buffers with the valid folded in and
+the buffer within the group, so that each count sees one AND of two
+registers. The bench passed (all 12 slice runs, 100% of lines and branches).
+The slice was built from RTL to GDS outside the flow at four threads:
+
+===========================================  =========  =========
+Slice, SS                                    AB         t14
+===========================================  =========  =========
+registers                                    4,702      4,734
+register clock arrival at the tree (ps)      290.5 to   275.5 to
+                                             375.2      359.1
+worst from ``release_*`` at global route     -91.8      -37.5
+worst from ``bank0_write_index`` there       +30.4      -524.9
+worst from ``beat_cards`` there              +18.2      -114.7
+after the ECO round, routed and extracted    -77.8      -210.6
+hold after the ECO round                     -3.6       -31.2
+slew pins after the ECO round                70         148
+===========================================  =========  =========
+
+The release class moved from the counts to the OR of the last-copy terms
+(``buffer_freed``, -37.5 ps at global route), but the new placement put the
+other writer of the counts behind poorly buffered nets: the copy count of a
+new cell (``beat_cards`` through its population count) reaches 256 counts
+through a BUFx2 driving 26.3 fF in 278.4 ps, and the ECO round ended at
+-210.6 ps on that path. The slice's mutants check on t14 drew 20 control
+mutants, of which 11 were caught (70% needed), since most of the new draw
+sits on buffers 124 and above, which the queues never reach (DR-18). Two
+directed tests (``buffer_release`` and ``buffer_reuse``) catch the two
+reachable control survivors of that draw and raise it to 13 of 20; the other
+seven are unreachable from the ports. The RTL change is not made. The tests
+are kept, since each drives buffer counts that no earlier test reached.
