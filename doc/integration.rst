@@ -17,14 +17,17 @@ everything else on ``VDD``. The ports, registers and behaviour are given in
 the Bobwhite-MCR interface specification, and this datasheet gives what the
 chip integration needs beside them.
 
-**The block is not signed off.** The layout is slice run AB and top run AC
-of record R43, both built at commit 5691584 from an empty build folder, AC
-on AB's views. Every figure below names the run that made it: "AB" or "AC"
-with R43 for the latest build, and "Q" or "Z" with R42 where a figure was
-not measured again on AB and AC. The top's sign-off of AC fails on ten DRC
-markers of its clock trunk, drawn at twice the minimum width, which the
-kit forbids on M4 to M7; the flow now draws the trunk at three times the
-width, which is not yet run (R43). Section 11 lists what is open.
+**The block is not signed off.** Release 1.0 is commit 3e827d0, built by
+``make -k -j 4 signoff`` from a clean checkout as slice run AD and top run
+AE of record R44, AE on AD's views. Its hand-off views in ``build/handoff/``
+come from AD and AE. AD repeats slice run AB of R43 exactly, so the slice's
+figures below that name AB hold for AD. The top's figures that name AC (R43)
+were not all measured again on AE: where AE differs, it is named, and
+section 11 lists what is open. AE's sign-off passes DRC with the clock trunk
+at three times the minimum width; it misses setup by 96.8 ps on the credit
+inputs (``fcr_valid``), output setup by 31.3 ps on ``scan_out[0]`` and hold by
+2.3 ps at FF, and its port registers lie up to 94.7 ps from their mean at
+SS (R44).
 
 The outline of the block is given below.
 
@@ -232,7 +235,8 @@ the software steps above. No always-on flop or output may go unknown, and
 every copy must arrive in order with its header, data and CRC-32 as the bench
 sent them. The checks and their results are listed below: on the RTL at
 commit 5691584 (this machine's rebuild, R43), and on the final netlists of
-slice run AB and top run AC (R43).
+slice run AB and top run AC (R43). Release 1.0's run passed the same checks
+on the RTL at 3e827d0 and on the netlists of AD and AE (R44, section 6).
 
 ====================================== ============================== =================================== ==========
 Command                                Input                          Result                              Run
