@@ -19,7 +19,9 @@ The one RTL change that the results call for so far, a register on
 (R13, R14), adds a cycle of receive latency and is not made, with its reason
 in R13. A second candidate, replicating ``u_ingress.release_valid`` near the
 1,024 remaining-copy registers that it feeds (the slice's worst setup path
-since R28), is not made either (R43). Coverage at the top over all bench runs
+since R28), is not made either (R43). A third, the release index registered
+as two one-hot parts beside the counts, moved the miss to the new-cell count
+broadcast (-210.6 ps after the ECO round) and is not made (R44, section 7). Coverage at the top over all bench runs
 is 99.0% of lines (R11) and 99.0% of branches (R08, bench of c3e2e79), and it
 is part of CI. Later RTL changes need a reason from a report or a failing
 test. The slice's synthesis maps the queue arrays to flops before the generic
