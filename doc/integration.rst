@@ -87,13 +87,15 @@ the middle of the south edge (x = 423.0 and 425.0 um), ``hclk`` and
 of slice K. In scan shift every port has a budget of 4.0 ns, 40% of the
 tester period.
 
-One port path misses its budget in the sign-off run of AC. It is given below
-(SS, in func and sw_off).
+Two port paths miss their budgets in the sign-off run of AE. They are given
+below (SS, in func and sw_off).
 
 =================================== ============ ========== ===========
 Path                                Worst slack  Endpoints  Run
 =================================== ============ ========== ===========
-``u_egress.g_slot[0].beat0[388]``   -7.1 ps      1          AC (R43)
+``fcr_valid[2]`` to                 -96.8 ps     6          AE (R44)
+``u_credit_route.edge_valid[2]``
+``u_egress.g_slot[0].beat0[388]``   -31.3 ps     1          AE (R44)
 to ``scan_out[0]``
 =================================== ============ ========== ===========
 
@@ -113,25 +115,25 @@ Period, functional                    1,000 ps         4,000 ps     SDC
 Period, scan shift                    10,000 ps        10,000 ps    SDC
 Setup uncertainty                     30 ps            120 ps       SDC
 Hold uncertainty                      8 ps             8 ps         SDC
-Insertion, pin to the latest sink     773.5 ps         226.0 ps     AC and AB,
-(flat)                                                              R43
-Skew over the whole block (flat)      248.5 ps,        27.1 ps,     AC and AB,
-                                      293.8 ps with    43.1 ps with R43
+Insertion, pin to the latest sink     740.7 ps         224.2 ps     AE and AD,
+(flat)                                                              R44
+Skew over the whole block (flat)      209.5 ps,        33.7 ps,     AE and AD,
+                                      268.2 ps with    48.9 ps with R44
                                       OCV              OCV
-Slice clock pins after the pin        279.6 to 296.3   none         AC and AB,
-                                      ps                            R43
-Slice registers after the pin         528.2 to 648.0   none         AC and AB,
-                                      ps                            R43
-Skew inside one slice                 102.4 ps         none         AC and AB,
-                                                                    R43
-Mean arrival at the port registers    561.8 ps         199.2 ps     AC (R43)
-Port registers from their mean        up to 149.6 ps   up to        AC (R43)
-                                                       12.5 ps
+Slice clock pins after the pin        282.4 to 294.6   none         AE and AD,
+                                      ps                            R44
+Slice registers after the pin         531.2 to 646.2   none         AE and AD,
+                                      ps                            R44
+Skew inside one slice                 102.4 ps         none         AE and AD,
+                                                                    R44
+Mean arrival at the port registers    554.5 ps         194.3 ps     AE (R44)
+Port registers from their mean        up to 94.7 ps    up to        AE (R44)
+                                                       15.7 ps
 ===================================== ================ ============ ============
 
-At TT the mean arrival of ``clk`` at the port registers is 432.0 ps and at
-FF 363.1 ps, and the port registers lie up to 123.2 ps and 110.6 ps from it.
-The worst clock slew is 50.6 ps at TT, within its 60 ps (AC, R43). The port budgets of section 2 hold only when the integrator's
+At TT the mean arrival of ``clk`` at the port registers is 425.2 ps and at
+FF 356.5 ps, and the port registers lie up to 74.8 ps and 64.2 ps from it.
+The worst clock slew is 51.1 ps at TT, within its 60 ps (AE, R44). The port budgets of section 2 hold only when the integrator's
 registers see ``clk`` at the block's mean port arrival. The specification
 allows 600 ps of insertion and 100 ps of skew, so the insertion, the skew and
 the spread of the port registers of ``clk`` are open (section 11). The
@@ -420,26 +422,26 @@ netlists of AC and AB: every chain shifts its listed length, the top's in
 ``build/handoff/mcr_top/`` and ``build/handoff/mcr_slice/``, from the level's
 final database, one OpenROAD session a view at four threads. The top's
 netlist instantiates ``mcr_slice`` as a cell, so the views of both levels
-are needed. The set of AB and AC was built by the flow's own targets from
-their final databases (R43; scripts of commit 5691584); the earlier set of Q
-and Z took 2 min 33 s for the slice and 7 min 51 s for the top.
+are needed. Release 1.0's set was built by ``make signoff`` from the final
+databases of AD and AE (R44, commit 3e827d0); the earlier set of Q and Z
+took 2 min 33 s for the slice and 7 min 51 s for the top.
 
 =============================== ====================================================== ========================
 File                            Content                                                Run
 =============================== ====================================================== ========================
-``<level>.gds``                 layout with filler cells of every Vt, the slices       AB, AC (R43)
+``<level>.gds``                 layout with filler cells of every Vt, the slices       AD, AE (R44)
                                 merged into the top, the fakeram macros empty cells;
                                 the flow adds no metal fill
-``<level>.lef``                 abstract, occupied layers bloated                      AB, AC (R43) 
-``<level>.v``                   netlist without filler and tap cells, identical to     AB, AC (R43) 
+``<level>.lef``                 abstract, occupied layers bloated                      AD, AE (R44) 
+``<level>.v``                   netlist without filler and tap cells, identical to     AD, AE (R44) 
                                 the sign-off runs' netlists
-``<level>_physical.v``          netlist with every cell                                AB, AC (R43) 
-``<level>_SS.spef``,            OpenRCX extraction with the flow's cut resistances     AB, AC (R43) 
+``<level>_physical.v``          netlist with every cell                                AD, AE (R44) 
+``<level>_SS.spef``,            OpenRCX extraction with the flow's cut resistances     AD, AE (R44) 
 ``_TT.spef``, ``_FF.spef``
-``<level>_SS.lib``,             timing models, each corner written in a session of     AB, AC (R43) 
+``<level>_SS.lib``,             timing models, each corner written in a session of     AD, AE (R44) 
 ``_TT.lib``, ``_FF.lib``        its own; the top's reads the slice's model of the
                                 same corner
-``<level>_<mode>.sdc``          constraints of each mode (top: func, sw_off, shift;    AB, AC (R43) 
+``<level>_<mode>.sdc``          constraints of each mode (top: func, sw_off, shift;    AD, AE (R44) 
                                 slice: func, shift), as sign-off reads them
 =============================== ====================================================== ========================
 
@@ -455,66 +457,66 @@ repository and is not copied.
 
 The slice's model was compared with the flat timing of its netlist and SPEF
 on the boundary paths (``make handoff-boundary``, part of ``make signoff``).
-Both runs time the top's netlist and SPEF of AC with the func constraints,
-the first with the four slices as AB's netlist and SPEF, the second with the
+Both runs time the top's netlist and SPEF of AE with the func constraints,
+the first with the four slices as AD's netlist and SPEF, the second with the
 four slices as the hand-off model of the same corner. The worst path through
 each class of slice pins is given below, with the model's slack less the
-flat slack (AC and AB, R43; 252 s). Inputs end at the slice's pin in the
+flat slack (AE and AD, R44; 241 s). Inputs end at the slice's pin in the
 model and at the slice's register in the flat run, so for them only the
 slack compares.
 
 ============ ============== ========== ========== ==========
 Check        Class          Flat (ps)  Model (ps) Difference
 ============ ============== ========== ========== ==========
-setup, SS    broadcast      35.0       56.2       +21.2
-setup, SS    admission      94.4       99.9       +5.5
-setup, SS    transmit       227.1      240.1      +13.0
-setup, SS    credit         247.6      303.9      +56.3
-setup, SS    configuration  179.8      183.7      +3.9
-hold, FF     broadcast      4.9        6.3        +1.4
-hold, FF     admission      50.4       54.6       +4.2
-hold, FF     transmit       38.9       54.0       +15.1
-hold, FF     credit         22.9       31.2       +8.3
-hold, FF     configuration  19.4       31.0       +11.6
+setup, SS    broadcast      78.0       95.2       +17.2
+setup, SS    admission      -4.8       1.2        +6.0
+setup, SS    transmit       226.8      234.8      +8.0
+setup, SS    credit         275.5      334.3      +58.8
+setup, SS    configuration  176.8      180.7      +3.9
+hold, FF     broadcast      -0.8       8.6        +9.4
+hold, FF     admission      44.3       49.0       +4.7
+hold, FF     transmit       49.2       69.5       +20.3
+hold, FF     credit         2.4        12.9       +10.5
+hold, FF     configuration  11.6       20.7       +9.1
 ============ ============== ========== ========== ==========
 
-The flat setup slacks equal those of the flat timing check (R43). The model
-is optimistic on every class in setup at SS and hold at FF, by up to 56.3 ps
-(credit setup) and 15.1 ps (transmit hold); an integrator's margins must
-cover that. No boundary path misses flat on AC and AB. On Q and Z the model
+The flat setup slacks equal those of the flat timing check (R44). The model
+is optimistic on every class in setup at SS and hold at FF, by up to 58.8 ps
+(credit setup) and 20.3 ps (transmit hold); an integrator's margins must
+cover that. On AE and AD two boundary paths miss flat while the model
+passes them: admission setup at SS by 4.8 ps and broadcast hold at FF by
+0.8 ps. On AC and AB none missed (R43). On Q and Z the model
 had hidden two flat hold misses at FF (broadcast -7.8 ps, credit -0.2 ps;
 R42, scripts of b79e048).
 
 11. Not signed off
 ==================
 
-The sign-off run of AC ended with ``SIGNOFF FAIL`` on DRC, and that of AB
-with ``SIGNOFF OPEN``. The items that are open are listed below.
+The sign-off run of AE ended with ``SIGNOFF FAIL`` only on a stale pending
+row of its passing DRC, and that of AD with ``SIGNOFF OPEN``. The items that
+are open are listed below.
 
 =============================== =============================================== ==============
 Item                            Figure                                          Run
 =============================== =============================================== ==============
-Top DRC                         10 markers of the kit's even-width rules on     AC (R43)
-                                the trunk's M4 and M5 wires; the flow's fix
-                                (three times the width) is not yet run
-Top setup and hold              setup -30.4 ps at SS on 21 endpoints, output    AC (R43)
-                                setup -7.1 ps on ``scan_out[0]``, hold
-                                -1.2 ps at FF on 1 endpoint
-Top clocks                      port registers up to 149.6 ps from their mean   AC (R43)
-Top electrical                  4 pins over the slew limit at SS, worst         AC (R43)
-                                448.4 ps
-Flat timing of both levels      setup -77.4 ps at SS on 189 endpoints and       AC and AB
-                                hold -3.6 ps at FF on 9, all inside the         (R43)
-                                slices
-Clock insertion and skew        773.5 ps and 248.5 ps, limits 600 and 100 ps    AC and AB
-                                                                                (R43)
-Slice slack                     setup -77.8 ps at SS on 43 endpoints, hold      AB (R43)
+Top setup and hold              setup -96.8 ps at SS on 6 endpoints (credit     AE (R44)
+                                inputs), output setup -31.3 ps on
+                                ``scan_out[0]``, hold -2.3 ps at FF on 4
+Top clocks                      port registers up to 94.7 ps from their mean    AE (R44)
+Top electrical                  3 pins over the slew limit at SS, worst         AE (R44)
+                                386.4 ps
+Flat timing of both levels      setup -93.3 ps at SS on 176 endpoints and       AE and AD
+                                hold -3.6 ps at FF on 11; admission boundary    (R44)
+                                -4.8 ps at SS
+Clock insertion and skew        740.7 ps and 209.5 ps, limits 600 and 100 ps    AE and AD
+                                                                                (R44)
+Slice slack                     setup -77.8 ps at SS on 43 endpoints, hold      AD (R44)
                                 -3.6 ps at FF on 2
-Slice electrical                70 pins over the slew limit at SS               AB (R43)
-Slice IR drop                   1.04% on ``VSS``, 0.88% on ``VDD``, limit       AB (R43)
+Slice electrical                70 pins over the slew limit at SS               AD (R44)
+Slice IR drop                   1.04% on ``VSS``, 0.88% on ``VDD``, limit       AD (R44)
                                 0.4%
-Slice utilization               56.7% against 54% within 2 points               AB (R43)
-Mutants                         13 of 20 caught in control logic (14 needed)    AC (R43)
+Slice utilization               56.7% against 54% within 2 points               AD (R44)
+Mutants                         13 of 20 caught in control logic (14 needed)    AE (R44)
 =============================== =============================================== ==============
 
 No UPF-aware simulation or static low-power check has been
