@@ -130,7 +130,7 @@ $(T)/reports/ir_bare_grid.txt: $(TOP_STAMPS)/ir_bare_grid.sha256
 	$(call run_logged,$(T)/logs/ir_bare_grid.log,$(TOP_RUNTIMES),$(OPENROAD_TOP) scripts/ir_bare_grid.tcl)
 
 $(TOP_STAMPS)/7_place.sha256: $(T)/6_pdn.odb FORCE
-	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/strips.tcl $(TOP_SCRIPTS)/picture.py $(TOP_COMMON))
+	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/strips.tcl $(TOP_SCRIPTS)/picture.py $(TOP_COMMON))
 $(T)/7_place.odb: $(TOP_STAMPS)/7_place.sha256
 	$(call run_logged,$(T)/logs/7_place.log,$(TOP_RUNTIMES),$(OPENROAD_TOP) $(TOP_SCRIPTS)/place.tcl)
 	$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py

@@ -95,6 +95,39 @@ foreach {stage first} {u_cfg_west 0 u_cfg_east 2} {
   puts "$stage: $members cells fenced around x = [format %.1f $middle] um"
 }
 
+# The credit return lanes are registered at the west edge, as the plan has
+# it, beside their pins. Left free, the placer pulled each lane's edge
+# register east to its strip registers, since the pin is one net and the
+# register's loads are several: lane 2's sat at x = 478.6 um, and its input
+# ran 470 um from fcr_valid[2] through six buffers (setup -96.8 ps at SS
+# against the 450 ps budget, run AE). The registers that capture an fcr_*
+# pin, with the gates between, are fenced in a box beside the pins.
+set credit_loads {}
+foreach cell [get_fanout -from [get_ports {fcr_*}] -flat -only_cells] {
+  # The list also holds the top itself, as the ports' owner.
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} { continue }
+  if {[[$inst getMaster] isBlock]} { error "credit pin reaches the slice [$inst getName] unregistered" }
+  lappend credit_loads $inst
+}
+set credit_registers [llength [lmap inst $credit_loads {expr {[string match *DF* [[$inst getMaster] getName]] ? $inst : [continue]}}]]
+if {$credit_registers != 16} {
+  error "credit pins reach $credit_registers registers, not the 16 of four lanes' valid and card bits"
+}
+set credit_y {}
+foreach bterm [$block getBTerms] {
+  if {[string match fcr_* [$bterm getName]]} { lappend credit_y [[$bterm getBBox] yCenter] }
+}
+set credit_y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$credit_y] / [llength $credit_y]}]]
+set core_x   [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set region [odb::dbRegion_create $block u_credit_edge_region]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list [expr {$core_x + 1.0}] [expr {$credit_y - 4.0}] \
+  [expr {$core_x + 11.0}] [expr {min($credit_y + 4.0, $south_top - 1.0)}]] {ord::microns_to_dbu $value}]
+set group [odb::dbGroup_create $region u_credit_edge_region]
+foreach inst $credit_loads { $group addInst $inst }
+puts "u_credit_route: [llength $credit_loads] cells ($credit_registers registers) fenced at the west edge, y = [format %.1f $credit_y] um"
+
 
 global_placement -timing_driven -density 0.25 -pad_left 1 -pad_right 1
 

@@ -142,6 +142,58 @@ proc scan_order {run} {
   return [lmap flop $sequence {lindex $flop 2}]
 }
 
+# ---- Chain ends beside the scan ports ----------------------------------------------
+# The scan ports stand at the east edge, and chains 0 to 2 cover the west of
+# the die, so a chain's last flop drove its scan_out pin over up to 840 um: on
+# run AE, scan_out[0] missed its 400 ps output budget by 31.3 ps through 13
+# repeaters. Each clk chain therefore begins on the flop nearest its scan_in
+# pin and ends on the one nearest its scan_out pin, both taken out of the
+# runs below, and the long links lie between flops, which have the whole
+# cycle. The ends are neither synchronizer first stages, flops that drive a
+# port, nor fenced flops.
+proc scan_end_candidate {flop} {
+  set inst [lindex $flop 2]
+  # Not a clamp enable copy: a repair buffer whose loads all lie in a clamp
+  # fence joins it, and on a first placement the link into the copy nearest
+  # scan_out[0] read 1,677 ps with its buffers drawn into the fence.
+  if {[$inst getGroup] ne "NULL"} { return 0 }
+  set qn [[$inst findITerm QN] getNet]
+  if {$qn ne "NULL" && [llength [$qn getBTerms]] > 0} { return 0 }
+  return [expr {![scan_sync_first_stage $inst]}]
+}
+proc scan_port_centre {name} {
+  set box [[ord::get_db_block] findBTerm $name]
+  if {$box eq "NULL"} { error "no scan port $name" }
+  set box [$box getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set scan_ends [dict create]
+set taken [dict create]
+for {set i 0} {$i < 4} {incr i} {
+  foreach {end port} [list first "scan_in\[$i\]" last "scan_out\[$i\]"] {
+    lassign [scan_port_centre $port] port_x port_y
+    set best ""
+    set best_distance 0
+    foreach flop $domain_flops(clk) {
+      set inst [lindex $flop 2]
+      if {[dict exists $taken [$inst getName]] || ![scan_end_candidate $flop]} { continue }
+      set distance [expr {abs([lindex $flop 0] - $port_x) + abs([lindex $flop 1] - $port_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $flop
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} { error "no flop can begin or end scan chain $i" }
+    dict set taken [[lindex $best 2] getName] 1
+    dict set scan_ends $i $end [lindex $best 2]
+    puts [format "scan chain %d %s: %s, %.1f um from %s" $i $end [[lindex $best 2] getName] \
+      [ord::dbu_to_microns $best_distance] $port]
+  }
+}
+set scan_clk_count [llength $domain_flops(clk)]
+set domain_flops(clk) [lmap flop $domain_flops(clk) \
+  {expr {[dict exists $taken [[lindex $flop 2] getName]] ? [continue] : $flop}}]
+
 # ---- Runs ---------------------------------------------------------------------------
 # Each run: list of flops. clk flops sorted west to east and cut into four.
 set runs {}
@@ -168,6 +220,9 @@ for {set i 0} {$i < 5} {incr i} {
   if {[llength $run] == 0} { error "scan chain $i has no flops" }
 
   set order [scan_order $run]
+  if {$i < 4} {
+    set order [concat [list [dict get $scan_ends $i first]] $order [list [dict get $scan_ends $i last]]]
+  }
   # The last flop drives the port: not a synchronizer's first stage
   for {set k [expr {[llength $order] - 1}]} {$k >= 0} {incr k -1} {
     set inst [lindex $order $k]
@@ -200,5 +255,5 @@ for {set i 0} {$i < 5} {incr i} {
   foreach inst $order { puts $listing "  [string map {\\ {}} [$inst getName]]" }
 }
 close $listing
-puts "scan: [llength $domain_flops(clk)] clk flops on 4 chains, [llength $domain_flops(hclk)] hclk flops on 1;\
+puts "scan: $scan_clk_count clk flops on 4 chains, [llength $domain_flops(hclk)] hclk flops on 1;\
  $moved_ends chain ends moved off a port-driving or synchronizer flop"
