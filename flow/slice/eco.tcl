@@ -109,6 +109,96 @@ set split_buffers $::eco_split_buffers
 puts "clock nets split: [llength $split_nets], buffers added: $split_buffers"
 foreach line $split_nets { puts "  $line" }
 eco_summary $reports/12_eco.txt "clock nets split ($split_buffers buffers on [llength $split_nets] nets)"
+
+# ---- Broadcast registers clocked with their loads --------------------------
+# Three kinds of register each launch into a thousand or more registers
+# through a buffer tree: release_valid and release_index into the 1,024
+# remaining-count bits, and phase into both banks' controls. They sit on the
+# free tree, while the counts are behind their clock gate, whose upsized cell
+# clocks them early. On run AD, every path that missed setup (-77.8 ps on 43
+# endpoints) started at one of them: release_valid's clock came at 383.4 ps,
+# behind a buffer that this stage's split had put in front of its leaf, and
+# that of remaining[243], its worst load, at 292.6 ps. After the split, each
+# of them that is clocked more than 5 ps after the earliest tenth of its loads
+# is moved up its own branch to the first net whose driver's clock comes no
+# later than that, never past a clock gate. Moved at the clock-tree stage
+# instead (trial t15), on that stage's estimates, they went to the same nets
+# as now but the counts came 30 ps earlier after global routing than those
+# estimates said. These paths run through a buffer tree of three or more
+# stages, so launching up to a stage before the loads keeps their hold.
+proc clock_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF"} { error "no clock arrival at [get_full_name $pin]" }
+  return $arrival
+}
+# The arrival that a tenth of the loads' clocks come before, and the count
+proc load_clock_early {name} {
+  set arrivals {}
+  foreach pin [get_fanout -from [get_pins $name/QN] -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    set clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock eq ""} { set clock [get_pins -quiet [get_full_name $cell]/clk] }
+    if {$clock eq ""} { continue }
+    lappend arrivals [clock_arrival $clock]
+  }
+  if {[llength $arrivals] == 0} { error "$name reaches no clocked load" }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals [expr {[llength $arrivals] / 10}]] [llength $arrivals]]
+}
+# Every name below carries the prefix launch_, since this stage keeps its
+# placement before the edits in $before.
+set broadcast {}
+foreach launch_pattern {u_ingress.release_valid* u_ingress.release_index* u_ingress.phase*} {
+  set launch_cells [get_cells -quiet $launch_pattern -filter "ref_name =~ *DF*"]
+  if {[llength $launch_cells] == 0} { error "no register matches $launch_pattern" }
+  foreach launch_cell $launch_cells {
+    set launch_name [get_full_name $launch_cell]
+    set launch_iterm [[sta::sta_to_db_inst $launch_cell] findITerm CLK]
+    set launch_before [clock_arrival [get_pins $launch_name/CLK]]
+    lassign [load_clock_early $launch_name] launch_target launch_loads
+    set launch_net ""
+    set launch_walk [$launch_iterm getNet]
+    for {set launch_depth 0} {$launch_before > $launch_target + 5.0 && $launch_depth < 64} {incr launch_depth} {
+      set launch_driver ""
+      foreach launch_pin [$launch_walk getITerms] { if {[$launch_pin isOutputSignal]} { set launch_driver $launch_pin } }
+      if {$launch_driver eq ""} { break }
+      set launch_inst [$launch_driver getInst]
+      if {[string match ICG* [[$launch_inst getMaster] getName]]} { break }
+      set launch_input [$launch_inst findITerm A]
+      if {$launch_input eq "NULL"} { break }
+      set launch_walk [$launch_input getNet]
+      set launch_upper ""
+      foreach launch_pin [$launch_walk getITerms] { if {[$launch_pin isOutputSignal]} { set launch_upper $launch_pin } }
+      if {$launch_upper eq ""} { break }
+      if {[clock_arrival [get_pins [[$launch_upper getInst] getName]/[[$launch_upper getMTerm] getName]]] <= $launch_target} {
+        set launch_net $launch_walk
+        break
+      }
+    }
+    lappend broadcast [list $launch_name $launch_loads $launch_target $launch_before $launch_iterm $launch_net]
+  }
+}
+# Every register is measured before any moves, since a net whose loads change
+# loses its wire until it is estimated again.
+set broadcast_moved 0
+foreach launch_entry $broadcast {
+  lassign $launch_entry launch_name launch_loads launch_target launch_before launch_iterm launch_net
+  if {$launch_net eq ""} { continue }
+  $launch_iterm disconnect
+  $launch_iterm connect $launch_net
+  incr broadcast_moved
+}
+set launch_file [open $reports/12_eco_broadcast.txt w]
+puts $launch_file "register                                 loads  load 10%   before  after   (ps, SS)"
+foreach launch_entry $broadcast {
+  lassign $launch_entry launch_name launch_loads launch_target launch_before
+  puts $launch_file [format "%-40s %5d  %8.1f  %6.1f  %6.1f" $launch_name $launch_loads $launch_target \
+    $launch_before [clock_arrival [get_pins $launch_name/CLK]]]
+}
+puts $launch_file "moved: $broadcast_moved"
+close $launch_file
+puts [exec cat $reports/12_eco_broadcast.txt]
+eco_summary $reports/12_eco.txt "broadcast registers moved up their branch ($broadcast_moved)"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 \
   > $reports/12_eco_setup_before.txt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 \
