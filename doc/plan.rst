@@ -111,6 +111,8 @@ that can be accepted before the fall reaches the pin.
 
 Credit lane k is registered at the west edge and then k more times along the
 strip, one register for each slice pitch it crosses (``mcr_credit_route``).
+The edge registers are fenced beside the ``fcr_*`` pins: left to the placer,
+lane 2's edge register went 470 um east to its strip registers (R45).
 The slice registers each return twice more, at its south edge and beside the
 card-select loop. The configuration bus from ``mcr_regs`` (east) has one
 register stage in each half, and the east stage feeds the west one.
@@ -697,7 +699,11 @@ after global placement, with chains of one level balanced in length (586 to
 587 flops in each slice chain, R03). At the top each chain visits its south
 flops in a snake of 20 um columns and the north clamp enable copies as one
 run, which it enters and leaves near a gap between the slices, so that no
-link runs east-west over a slice (R40).
+link runs east-west over a slice (R40). The top's scan ports stand at the
+east edge while chains 0 to 2 cover the west of the die, so each core chain
+begins and ends on the unfenced flop nearest its scan ports, and its long
+links run between flops, which have the whole cycle, rather than between a
+flop and a port, which has 60% of it (R45).
 
 9. Admission margin
 ===================

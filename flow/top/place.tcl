@@ -120,13 +120,51 @@ foreach bterm [$block getBTerms] {
 }
 set credit_y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$credit_y] / [llength $credit_y]}]]
 set core_x   [ord::dbu_to_microns [[$block getCoreArea] xMin]]
-set region [odb::dbRegion_create $block u_credit_edge_region]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region {*}[lmap value [list [expr {$core_x + 1.0}] [expr {$credit_y - 4.0}] \
-  [expr {$core_x + 11.0}] [expr {min($credit_y + 4.0, $south_top - 1.0)}]] {ord::microns_to_dbu $value}]
-set group [odb::dbGroup_create $region u_credit_edge_region]
-foreach inst $credit_loads { $group addInst $inst }
+# A fence of NAME over the box X0 Y0 X1 Y1 (um) for INSTS; no macro may lie in it
+proc fence_cells {name x0 y0 x1 y1 insts} {
+  set block [ord::get_db_block]
+  set box [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set macro [$inst getBBox]
+    if {[$macro xMin] < [lindex $box 2] && [$macro xMax] > [lindex $box 0] &&
+        [$macro yMin] < [lindex $box 3] && [$macro yMax] > [lindex $box 1]} {
+      error "fence $name ($x0 $y0 $x1 $y1 um) overlaps [$inst getName]"
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts { $group addInst $inst }
+}
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL"} { error "no pin $name" }
+  set box [$bterm getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+fence_cells u_credit_edge_region [expr {$core_x + 1.0}] [expr {$credit_y - 4.0}] \
+  [expr {$core_x + 11.0}] [expr {min($credit_y + 4.0, $south_top - 1.0)}] $credit_loads
 puts "u_credit_route: [llength $credit_loads] cells ($credit_registers registers) fenced at the west edge, y = [format %.1f $credit_y] um"
+
+# The egress occupancy count and frx_ready are updated from frx_valid (west
+# edge) and tm_ready (south edge) in the same cycle. Left beside the receive
+# stage at x = 320 um, frx_valid ran 320 um to them, and the count missed
+# setup by 61.6 ps at SS after run AF's second ECO round, against the 450 ps
+# budget. They are fenced halfway between the two pins.
+set occupancy_registers [lmap inst [$block getInsts] \
+  {expr {[string match {u_egress.occupancy*} [$inst getName]] || [string match {u_egress.frx_ready*} [$inst getName]] ? $inst : [continue]}}]
+if {[llength $occupancy_registers] != 5} {
+  error "[llength $occupancy_registers] occupancy and ready registers in u_egress, not 5"
+}
+lassign [pin_centre frx_valid] frx_x frx_y
+lassign [pin_centre tm_ready] tm_x tm_y
+set occupancy_x [expr {($frx_x + $tm_x) / 2.0}]
+set occupancy_y [expr {max(($frx_y + $tm_y) / 2.0, 5.0)}]
+fence_cells u_egress_occupancy_region [expr {$occupancy_x - 4.0}] [expr {$occupancy_y - 3.0}] \
+  [expr {$occupancy_x + 4.0}] [expr {$occupancy_y + 3.0}] $occupancy_registers
+puts "u_egress: 5 occupancy and ready registers fenced at ([format %.1f $occupancy_x], [format %.1f $occupancy_y]) um"
 
 
 global_placement -timing_driven -density 0.25 -pad_left 1 -pad_right 1
