@@ -29,6 +29,15 @@ inputs (``fcr_valid``), output setup by 31.3 ps on ``scan_out[0]`` and hold by
 2.3 ps at FF, and its port registers lie up to 94.7 ps from their mean at
 SS (R44).
 
+The release's views describe AE. A later top, run AF of R45 (commit
+2f00384, on AD's slice), places the credit edge registers and the scan chain
+ends at their pins; its sign-off misses setup by 22.6 ps on ``frx_valid`` into
+the occupancy count, meets output setup and hold, and its port registers
+lie up to 61.3 ps from their mean at SS and 50.7 ps at TT. Its flat timing
+meets setup on every boundary class at SS, and reads broadcast hold at FF
+3.4 ps short flat against +7.7 ps from the slice's model. The figures below
+are the release's unless they name AF.
+
 The outline of the block is given below.
 
 =============================== ============================== ============

@@ -68,6 +68,8 @@ R43 5691584 top   sign-off     -30.4    -265     -1   0        10     9,278
 R44 3e827d0 top   clock trial  -151.0   -155     +9   \-       \-     \-
 R44 3e827d0 slice sign-off     -77.8    -1,244   -4   0        0      4,958
 R44 3e827d0 top   sign-off     -96.8    -150     -2   0        0      9,128
+R45 0c7e7bd slice sign-off     -64.2    -756     -6   0        0      4,959
+R45 2f00384 top   sign-off     -22.6    -38      +1   0        0      9,304
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
 Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35, R37, R38, R39 and R40, whose
@@ -123,3 +125,4 @@ that of its own cells in the south and clamp strips.
 * R42, a second slice ECO round in the flow, the top's post-route ECO stage, both levels rebuilt and through sign-off, flat timing and insertion: ``r42_eco_rounds_top_eco.rst``
 * R43, the slice's ECO on shared procedures, the clock gates upsized, both levels rebuilt on a new machine with two top ECO rounds, sign-off and the own checks: ``r43_slice_eco_top_round2.rst``
 * R44, the top's leaves trimmed to the target, ``make signoff`` from a clean checkout (release 1.0, runs AD and AE), and a slice trial with the release index pre-decoded: ``r44_leaf_trim_release_run.rst``
+* R45, the top's port registers placed at their pins (run AF through the whole ``make signoff``), the slice's broadcast registers moved in its ECO stage, and the top again on that slice (run AH): ``r45_input_paths_broadcast.rst``

@@ -2,18 +2,18 @@
 
 Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip. It takes 128-byte cells from the packet processor, stores each cell once in every slice that serves one of its destination cards, and sends one copy to each card over that slice's fabric transmit port, as credits allow. In the other direction it checks cells from the fabric, looks up their port bitmap and hands them to the traffic manager. It is built in ASAP7 at a 1.0 GHz core clock as a top level, `mcr_top`, and one slice partition, `mcr_slice`, placed four times (slices 2 and 3 on the switched supply `VDD_SW`), with 44 SRAM macros.
 
-![Routed top (R44, run AE): the four slices in a row (cyan) over the south strip, its SRAMs (navy), cells and clock wires (orange)](runs/img/r44_top_map_ae.png)
+![Routed top (R45, run AF): the four slices in a row (cyan) over the south strip, its SRAMs (navy), cells and clock wires (orange)](runs/img/r45_top_map_af.png)
 
-**Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. Neither level reaches SIGNOFF PASS: the slice's sign-off is SIGNOFF OPEN (24 passed), the top's SIGNOFF FAIL (22 passed) on one stale pending row only, since its DRC now passes. That make left out the four checks that read the top's sign-off run and the boundary comparison, which were run by hand on the run's own folder (R44, section 6); the flow now runs them after any verdict (7928e79). Open, each with its best figure and cause in `signoff/pending`:
+**Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. The latest top is run AF of R45 (commit 2f00384, the top made again from placement on AD's slice, with the whole `make -k -j 4 signoff` after it, every own check included): its sign-off is SIGNOFF OPEN with 24 checks passed, every failing check covered by a pending row. The slice's sign-off is SIGNOFF OPEN (25 passed). Open, each with its best figure and cause in `signoff/pending`:
 
-- slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43 run AB, repeated exactly by R44 run AD);
-- top setup -96.8 ps on 6 endpoints (credit inputs), output -31.3 ps, hold -2.3 ps at FF on 4 (R44, run AE); run AC had -30.4 ps, -7.1 ps and -1.2 ps (R43);
-- top port registers up to 94.7 ps from their mean against 50 ps (R44, run AE; 149.6 ps in AC);
-- flat insertion 740.7 ps and skew 209.5 ps against 600 ps and 100 ps, and flat setup -93.3 ps with the admission boundary at -4.8 ps (R44, runs AE and AD);
+- slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43 run AB, repeated by R44 run AD and inside AF's make); moving its broadcast registers up their clock branch in the ECO (R45, run AG and t17) reached -64.2 ps but failed the clock check, and was taken out;
+- top setup -22.6 ps on 2 endpoints (`frx_valid` into the egress occupancy count), hold met (R45, run AF); AE had -96.8 ps, output -31.3 ps and hold -2.3 ps (R44);
+- top port registers up to 61.3 ps from their mean at SS and 50.7 ps at TT against 50 ps (R45, run AF; 94.7 ps in AE);
+- flat insertion 701.2 ps and skew 165.1 ps against 600 ps and 100 ps, and flat setup -77.4 ps inside the slices (R45, runs AF and AD);
 - slice IR drop 1.04% (VSS) and 0.88% (VDD) against its 0.4% share (R43, R44);
-- slew: 70 pins over the limit at SS in the slice, 3 in the top (R44);
+- slew: 70 pins over the limit at SS in the slice, 1 in the top (R44, R45);
 - slice utilization 56.7% against 54% within 2 points (R43, R44);
-- top draw mutants: 13 of 20 in control logic against 14, the survivors argued unreachable (R36, R44).
+- top draw mutants: 13 of 20 in control logic against 14, the survivors argued unreachable (R36, R44, R45).
 
 Closed: function (bench, coverage, slice mutants), the port and cycle targets, SLVT share, the top's IR share, clock slew, routing, LVS and DRC at both levels, the 16-card four-state runs on RTL and netlists with every copy checked against the reference model, the UPF and its RTL and netlist checks, scan shift on both netlists, and the hand-off views with the slice model's comparison against flat timing (`doc/integration.rst`). The history is in `runs/index.rst`.
 
@@ -24,7 +24,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz | WNS -77.8 ps on 43 of 10,552 endpoints, routed clean, after its ECO stage (runs AB and AD, the same figures) | R43, R44, 3e827d0 |
-| Core clock, top | 1.0 GHz | WNS -96.8 ps on 6 of 22,700 endpoints (credit inputs), output -31.3 ps on `scan_out[0]`, after two ECO rounds (run AE); flat: -93.3 ps, the admission boundary -4.8 ps | R44, 3e827d0 |
+| Core clock, top | 1.0 GHz | WNS -22.6 ps on 2 of 22,700 endpoints (`frx_valid` into the occupancy count), outputs met, after two ECO rounds (run AF); flat: -77.4 ps, all inside the slices, every boundary class met at SS | R45, 2f00384 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
 | First beat in to first copy out | 16 cycles at most | 13 | bench `latency`, c3e2e79 |
@@ -32,13 +32,13 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 | Top cells (estimate) | about 18,000 | 32,229 synthesized | R05, 39a5cc1 |
 | Slice utilization | 54% at RTL freeze | 56.7% routed on the 54% outline (runs AB and AD) | R44, 3e827d0 |
 | SLVT share | 32% of cells at most | 11.9% (slice), 3.1% (top), 9.2% over the chip (runs AD and AE) | R44, 3e827d0 |
-| Static IR drop, top share | 2.0% | VDD_SW 1.83%, VDD 1.41%, VSS 1.33% (run AE) | R44, 3e827d0 |
+| Static IR drop, top share | 2.0% | VDD_SW 1.83%, VDD 1.84%, VSS 1.75% (run AF) | R45, 2f00384 |
 | Static IR drop, slice share | 0.4% | VDD 0.88%, VSS 1.04% (runs AB and AD) | R44, 3e827d0 |
-| Insertion delay | 600 ps at most | 740.7 ps from the `clk` pin, flat, extracted; the slices' registers 531.2 to 646.2 ps (runs AE and AD) | R44, 3e827d0 |
-| Clock skew | 100 ps at most | 209.5 ps, 268.2 ps with OCV, flat; 102.4 ps inside each slice (runs AE and AD) | R44, 3e827d0 |
-| Hold at FF | met | slice -3.6 ps on 2 endpoints (runs AB and AD); top -2.3 ps on 4 endpoints (run AE) | R44, 3e827d0 |
+| Insertion delay | 600 ps at most | 701.2 ps from the `clk` pin, flat, extracted; the slices' registers 536.1 to 651.0 ps (runs AF and AD) | R45, 2f00384 |
+| Clock skew | 100 ps at most | 165.1 ps, 223.9 ps with OCV, flat; 102.4 ps inside each slice (runs AF and AD) | R45, 2f00384 |
+| Hold at FF | met | slice -3.6 ps on 2 endpoints (runs AB and AD); top met, +0.6 ps (run AF) | R44, R45, 2f00384 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, R11, c3e2e79 |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (run AE) | R36, R44, 3e827d0 |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (runs AE and AF) | R36, R44, R45 |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
 
 ## Using the repository
