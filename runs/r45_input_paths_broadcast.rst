@@ -274,7 +274,14 @@ placement 421 s, clock tree 314 s, global route 594 s, detailed route
 1,908 s (20.9 GB), ECO rounds 2,281 s and 3,565 s (26.4 GB), the second
 beside the slice trial t17.
 
-AH's sign-off started at 18:27 and was stopped before it ended (section 6).
+AH's sign-off started at 18:27. It was stopped at the end of the session,
+32 minutes in, after these checks had finished: slack met in every mode and
+corner (setup +10.6 ps at SS, hold +1.8 ps at FF, shift +399.6 ps), and its
+only item that failed was the stale pending row for the top's slack. Slew
+had 2 pins over at SS (342.1 ps at ``place17686/A``). Mutants stood at 13 of
+20 control. Placement, LVS, parasitics, corners, crossings, equivalence,
+the bench and gate simulation passed. Clocks, power, IR, DRC, routing, sdc
+and the own checks were not run.
 
 6. Open items
 =============
@@ -283,9 +290,9 @@ AH's sign-off started at 18:27 and was stopped before it ended (section 6).
   slice): AF lacks the occupancy fence, and AH has it on AG's slice, which
   was taken out. The next ``make -k -j 4 signoff`` gives that run.
 * Top setup: AF's sign-off misses by 22.6 ps on ``frx_valid`` into the
-  occupancy count, which AH's fence brought to within its input's hold
-  buffers (-19.0 ps after one ECO round, met after two, where
-  ``ahb_hsize[1]`` into the ``hclk`` domain read -3.4 ps).
+  occupancy count. With the fence, AH's sign-off meets setup and hold in
+  every mode, on the trial slice's views; the row stays until a run of the
+  flow as it stands shows it.
 * Port registers: 61.3 ps from the mean at SS and 50.7 ps at TT on AF, against
   50 ps. The leaves are trimmed on the clock-tree stage's estimates, and the
   post-route ECO's clock splits (365 buffers on 87 nets in AF's first round)

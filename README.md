@@ -7,7 +7,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 **Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. The latest top is run AF of R45 (commit 2f00384, the top made again from placement on AD's slice, with the whole `make -k -j 4 signoff` after it, every own check included): its sign-off is SIGNOFF OPEN with 24 checks passed, every failing check covered by a pending row. The slice's sign-off is SIGNOFF OPEN (25 passed). Open, each with its best figure and cause in `signoff/pending`:
 
 - slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43 run AB, repeated by R44 run AD and inside AF's make); moving its broadcast registers up their clock branch in the ECO (R45, run AG and t17) reached -64.2 ps but failed the clock check, and was taken out;
-- top setup -22.6 ps on 2 endpoints (`frx_valid` into the egress occupancy count), hold met (R45, run AF); AE had -96.8 ps, output -31.3 ps and hold -2.3 ps (R44);
+- top setup -22.6 ps on 2 endpoints (`frx_valid` into the egress occupancy count), hold met (R45, run AF); with that count fenced between its pins (5efb87d), run AH on a trial slice met setup (+10.6 ps) and hold (+1.8 ps) in every mode, its sign-off stopped unfinished (R45); AE had -96.8 ps, output -31.3 ps and hold -2.3 ps (R44);
 - top port registers up to 61.3 ps from their mean at SS and 50.7 ps at TT against 50 ps (R45, run AF; 94.7 ps in AE);
 - flat insertion 701.2 ps and skew 165.1 ps against 600 ps and 100 ps, and flat setup -77.4 ps inside the slices (R45, runs AF and AD);
 - slice IR drop 1.04% (VSS) and 0.88% (VDD) against its 0.4% share (R43, R44);
