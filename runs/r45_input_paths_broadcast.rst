@@ -274,7 +274,7 @@ placement 421 s, clock tree 314 s, global route 594 s, detailed route
 1,908 s (20.9 GB), ECO rounds 2,281 s and 3,565 s (26.4 GB), the second
 beside the slice trial t17.
 
-AH's sign-off started at 18:27. It was stopped at the end of the session,
+AH's sign-off started at 18:27. It was stopped unfinished,
 32 minutes in, after these checks had finished: slack met in every mode and
 corner (setup +10.6 ps at SS, hold +1.8 ps at FF, shift +399.6 ps), and its
 only item that failed was the stale pending row for the top's slack. Slew
