@@ -46,7 +46,8 @@ set_max_delay 1000 -ignore_clock_latency -to [get_pins u_ahb_slave.u_acknowledge
 set_false_path -hold -to [get_pins u_ahb_slave.u_acknowledge_sync.first_stage*/D]
 
 # Read data and the error flag are held stable while the acknowledge is
-# high, and the AHB side samples them only on the synchronized acknowledge.
+# high (they have no reset, so a core reset leaves them too), and the AHB
+# side samples them only on the synchronized acknowledge.
 set_max_delay 1000 -ignore_clock_latency -from [get_cells {u_regs.response_data* u_regs.response_error*}] -to [get_clocks hclk]
 # response holding registers: stable whenever the AHB side samples them
 set_false_path -hold -from [get_cells {u_regs.response_data* u_regs.response_error*}] -to [get_clocks hclk]

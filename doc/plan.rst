@@ -105,12 +105,15 @@ the west edge. E2 forms the lane CRC-32 partials and, on the first beat,
 reads the port table with ``frx_header[10:1]``. E3 combines and compares the
 CRC on the last beat and registers the bitmap with its population count. E4
 writes the cell into the egress buffer, from which it leaves on ``tm_*`` once
-its last beat has passed the check. ``frx_ready`` is registered and falls
+its last beat has passed the check. ``frx_ready`` is a register, gated by
+the core reset so that it is low from the reset's first cycle, and falls
 while the buffer still has room for the beats in E1 to E3 and the two beats
 that can be accepted before the fall reaches the pin.
 
 Credit lane k is registered at the west edge and then k more times along the
-strip, one register for each slice pitch it crosses (``mcr_credit_route``).
+strip, one register for each slice pitch it crosses, and lane 0 once more, so
+that no return reaches slice 0 before it has left the core reset, two edges
+after the top (``mcr_credit_route``).
 The edge registers are fenced beside the ``fcr_*`` pins: left to the placer,
 lane 2's edge register went 470 um east to its strip registers (R45).
 The slice registers each return twice more, at its south edge and beside the

@@ -82,7 +82,7 @@ reason = "held while the request is high; the core loads them on the synchronize
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.response_data", "u_regs.response_error"]
-reason = "held while the acknowledge is high; the AHB slave reads them only on the synchronized acknowledge"
+reason = "held while the acknowledge is high, with no reset, so a core reset does not change them; the AHB slave reads them only on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Scan

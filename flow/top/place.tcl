@@ -148,13 +148,14 @@ fence_cells u_credit_edge_region [expr {$core_x + 1.0}] [expr {$credit_y - 4.0}]
   [expr {$core_x + 11.0}] [expr {min($credit_y + 4.0, $south_top - 1.0)}] $credit_loads
 puts "u_credit_route: [llength $credit_loads] cells ($credit_registers registers) fenced at the west edge, y = [format %.1f $credit_y] um"
 
-# The egress occupancy count and frx_ready are updated from frx_valid (west
+# The egress occupancy count and its ready register (ready_hold, which with
+# the core reset makes frx_ready) are updated from frx_valid (west
 # edge) and tm_ready (south edge) in the same cycle. Left beside the receive
 # stage at x = 320 um, frx_valid ran 320 um to them, and the count missed
 # setup by 61.6 ps at SS after run AF's second ECO round, against the 450 ps
 # budget. They are fenced halfway between the two pins.
 set occupancy_registers [lmap inst [$block getInsts] \
-  {expr {[string match {u_egress.occupancy*} [$inst getName]] || [string match {u_egress.frx_ready*} [$inst getName]] ? $inst : [continue]}}]
+  {expr {[string match {u_egress.occupancy*} [$inst getName]] || [string match {u_egress.ready_hold*} [$inst getName]] ? $inst : [continue]}}]
 if {[llength $occupancy_registers] != 5} {
   error "[llength $occupancy_registers] occupancy and ready registers in u_egress, not 5"
 }

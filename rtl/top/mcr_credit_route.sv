@@ -22,13 +22,18 @@ module mcr_credit_route (
 );
 
     // Lane k runs 216 um per slice to the east, so it has one register at the
-    // edge and k more along the strip.
+    // edge and k more along the strip. Lane 0 has one more as well: a slice
+    // leaves the core reset two edges after the top, and a return taken at
+    // the edge in the first cycle after the reset must reach slice 0 after it
+    // has left, as on lane 1.
     logic [3:0] edge_valid;
     logic [3:0] forward_valid;
 
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-        logic [lane:0]      valid_pipe;
-        logic [lane:0][2:0] card_pipe;
+        localparam int STAGES = (lane == 0) ? 1 : lane;
+
+        logic [STAGES:0]      valid_pipe;
+        logic [STAGES:0][2:0] card_pipe;
 
         // Edge register
         always_ff @(posedge clk) begin
@@ -50,7 +55,7 @@ module mcr_credit_route (
         end
 
         // Strip registers
-        for (genvar stage = 1; stage <= lane; stage++) begin : g_stage
+        for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
             always_ff @(posedge clk) begin
                 if (reset) begin
                     valid_pipe[stage] <= 1'b0;
@@ -62,8 +67,8 @@ module mcr_credit_route (
             end
         end
 
-        assign cr_valid[lane] = (lane == 0) ? forward_valid[lane] : valid_pipe[lane];
-        assign cr_card[lane]  = card_pipe[lane];
+        assign cr_valid[lane] = valid_pipe[STAGES];
+        assign cr_card[lane]  = card_pipe[STAGES];
     end
 
     // ------------------------------------------------------------------------

@@ -43,6 +43,7 @@ module mcr_egress (
     // ------------------------------------------------------------------------
 
     logic         accept;
+    logic         ready_hold;
     logic         rx_valid;
     logic         rx_first;
     logic         rx_last;
@@ -51,7 +52,11 @@ module mcr_egress (
     logic [31:0]  rx_crc;
     logic         rx_clk;
 
-    assign accept = frx_valid & frx_ready;
+    // Every register that accept loads is cleared by the reset or is read
+    // only under a flag that the reset clears, so accept may follow the
+    // ready register: the port's gating by the reset (below) is left off
+    // this path, which is the port's longest.
+    assign accept = frx_valid & ready_hold;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -61,13 +66,13 @@ module mcr_egress (
         end
     end
 
-    // The gate opens on frx_ready, which is a register. An enable through
+    // The gate opens on the ready register. An enable through
     // frx_valid missed the gate's setup, because the gate is clocked about
     // 300 ps ahead of the registers that the port budget counts from. Fields
     // taken without frx_valid are never read.
     mcr_clock_gate u_rx_gate (
         .clk         (clk),
-        .enable      (frx_ready | reset),
+        .enable      (ready_hold | reset),
         .test_enable (test_enable),
         .gated_clk   (rx_clk)
     );
@@ -528,25 +533,29 @@ module mcr_egress (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            occupancy <= '0;
-            frx_ready <= 1'b0;
+            occupancy  <= '0;
+            ready_hold <= 1'b0;
         end else begin
             case ({accept, pop})
                 2'b10: begin
-                    occupancy <= base + 4'd1;
-                    frx_ready <= base < CAPACITY - 4'd1;
+                    occupancy  <= base + 4'd1;
+                    ready_hold <= base < CAPACITY - 4'd1;
                 end
                 2'b01: begin
-                    occupancy <= base - 4'd1;
-                    frx_ready <= base < CAPACITY + 4'd1;
+                    occupancy  <= base - 4'd1;
+                    ready_hold <= base < CAPACITY + 4'd1;
                 end
                 default: begin
-                    occupancy <= base;
-                    frx_ready <= base < CAPACITY;
+                    occupancy  <= base;
+                    ready_hold <= base < CAPACITY;
                 end
             endcase
         end
     end
+
+    // The ready register falls one edge after the reset asserts, so the port
+    // is also gated by the reset: frx_ready is low in every cycle of it.
+    assign frx_ready = ready_hold & ~reset;
 
     // ------------------------------------------------------------------------
     // Counter events

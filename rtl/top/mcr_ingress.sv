@@ -46,13 +46,18 @@ module mcr_ingress (
     // ------------------------------------------------------------------------
 
     logic         accept;
+    logic         ready_hold;
     logic         in_valid;
     logic         in_last;
     logic [511:0] in_data;
     logic [9:0]   in_group;
     logic         in_clk;
 
-    assign accept = pp_tvalid & pp_tready;
+    // Every register that accept loads is cleared by the reset or is read
+    // only under a flag that the reset clears, so accept may follow the
+    // ready register: the port's gating by the reset (below) is left off
+    // this path.
+    assign accept = pp_tvalid & ready_hold;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -416,13 +421,17 @@ module mcr_ingress (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            occupancy <= '0;
-            pp_tready <= 1'b0;
+            occupancy  <= '0;
+            ready_hold <= 1'b0;
         end else begin
-            occupancy <= accept ? base + 3'd1 : base;
-            pp_tready <= (accept ? (base < CAPACITY - 3'd1) : (base < CAPACITY)) | launch_first;
+            occupancy  <= accept ? base + 3'd1 : base;
+            ready_hold <= (accept ? (base < CAPACITY - 3'd1) : (base < CAPACITY)) | launch_first;
         end
     end
+
+    // The ready register falls one edge after the reset asserts, so the port
+    // is also gated by the reset: pp_tready is low in every cycle of it.
+    assign pp_tready = ready_hold & ~reset;
 
     // ------------------------------------------------------------------------
     // Counter events

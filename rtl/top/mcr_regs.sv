@@ -390,24 +390,22 @@ module mcr_regs (
         end
     end
 
-    // Response registers are held while acknowledge is high
+    // Response registers are held while acknowledge is high: they load only
+    // on finish, which is never set while acknowledge is high, and they have
+    // no reset, since the AHB side may act on an acknowledge that crossed
+    // before a core reset.
     logic response_clk;
 
     mcr_clock_gate u_response_gate (
         .clk         (clk),
-        .enable      (finish | reset),
+        .enable      (finish),
         .test_enable (test_enable),
         .gated_clk   (response_clk)
     );
 
     always_ff @(posedge response_clk) begin
-        if (reset) begin
-            response_data  <= '0;
-            response_error <= 1'b0;
-        end else begin
-            response_data  <= finish_data;
-            response_error <= finish_error;
-        end
+        response_data  <= finish_data;
+        response_error <= finish_error;
     end
 
     // Table access fields come straight from the transfer registers
