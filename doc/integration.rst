@@ -168,10 +168,11 @@ hresetn  hclk   4 ``hclk`` cycles         1,000 ps at most second ``hclk``
 ======== ====== ========================= ================ ===================
 
 The two pins need no order between them. While the core is in reset,
-``pp_tready`` and ``frx_ready`` are low, ``tm_*`` are 0 from the second cycle
-of the internal reset and ``ftx*_*`` from the fifth, and every AHB transfer
-ends with ERROR for up to three ``hclk`` cycles after the core reset ends. A core
-reset also enters the isolated state of section 5 and sets every credit limit
+``pp_tready`` and ``frx_ready`` are low, ``tm_*``, ``ftx2_*`` and ``ftx3_*``
+are 0 from the second cycle of the internal reset (``ftx2_*`` and ``ftx3_*``
+because their clamps close then) and ``ftx0_*`` and ``ftx1_*`` from the
+fifth, and every AHB transfer ends with ERROR for up to three ``hclk`` cycles
+after the core reset ends. A core reset also enters the isolated state of section 5 and sets every credit limit
 to 0, so software must rewrite the limits after it. After ``test_mode`` has
 been high, a core reset or a rewrite of every register in use is needed
 before functional operation.
@@ -218,9 +219,10 @@ Step Action                                                   Condition to go on
 Copies queued in slices 2 and 3 at entry are never sent and are counted in
 ``ISO_DISCARDS``, and a cell waiting for cards 16 to 31 alone is discarded and
 counted in ``ING_EMPTY``. While ``ISOLATED`` or ``BUSY`` is set, every AHB
-transfer to slice 2 or 3 ends with ERROR, and credit returns for cards 16 to
-31 are dropped and counted in ``CREDIT_DROPS``. A write of ``ISO_CTRL``
-during a sequence is acted on when the sequence ends.
+transfer to slice 2 or 3 ends with ERROR, and while slices 2 and 3 are held in
+reset, credit returns for cards 16 to 31 are dropped and counted in
+``CREDIT_DROPS``. A write of ``ISO_CTRL`` during a sequence is acted on when
+the sequence ends.
 
 The power intent is ``upf/mcr_top.upf`` (UPF 2.1). It declares the supply
 ports ``VDD``, ``VDD_SW`` and ``VSS``, the domains ``PD_TOP`` (the top scope

@@ -64,24 +64,27 @@ A core reset (``rst_n``) discards every cell held in ingress, the slices and
 egress, clears every counter, sets every credit limit and credit count to 0,
 and enters the isolated state of section 7 (clamps closed, cards 16 to 31
 masked, slices 2 and 3 held in reset). The group and port bitmap tables keep
-their contents.
+their contents. Credit returns while the core is in reset are ignored.
 
 While the core is in reset, ``pp_tready`` and ``frx_ready`` are low. The
-outputs ``tm_*`` are 0 from the second cycle of the internal reset, and the
-outputs ``ftx*_*`` from the fifth, because each slice takes its reset through
-a register of the top and one of its own. A copy or a cell whose first beat
-has been sent when its outputs reset is cut short, so the receiver must
-discard a first beat that is not followed by a last beat. ``pp_tready`` and
-``frx_ready`` may rise from the first cycle after the reset, and a beat
-offered in that cycle is accepted when they are high.
+outputs ``tm_*``, ``ftx2_*`` and ``ftx3_*`` are 0 from the second cycle of the
+internal reset (``ftx2_*`` and ``ftx3_*`` because their clamps close then),
+and ``ftx0_*`` and ``ftx1_*`` from the fifth, because each slice takes its
+reset through a register of the top and one of its own. A copy or a cell
+whose first beat has been sent when its outputs reset is cut short, so the
+receiver must discard a first beat that is not followed by a last beat.
+``pp_tready`` and ``frx_ready`` may rise from the first cycle after the reset,
+and a beat offered in that cycle is accepted when they are high.
 
 The AHB-Lite port keeps running. While the core is in reset, and for up to
 three ``hclk`` cycles after it ends (the synchronizer into ``hclk``), every
 AHB transfer ends with an ERROR response and has no effect. A transfer that
-is waiting for the core when the core reset asserts ends with ERROR, and its
-write may or may not have taken effect. A transfer started in the first
-``hclk`` cycle after the core reset ends either completes normally or ends
-with ERROR and no effect, and either outcome is correct.
+the core has not answered when the core reset asserts ends with ERROR, and its
+write may or may not have taken effect. One that the core answered before the
+reset may end normally, a read with the register's value from before the
+reset. A transfer started in the first ``hclk`` cycle after the core reset
+ends either completes normally or ends with ERROR and no effect, and either
+outcome is correct.
 
 2.4 AHB reset alone
 -------------------
@@ -193,7 +196,7 @@ with neither flag while a first beat is held discards both beats and counts
 one error. A beat without ``frx_first`` when no first beat is held is
 discarded and counted in ``EGR_ERRORS``. A CRC error and a framing error
 found in the same cycle count two errors. ``frx_ready`` does not depend on ``frx_valid`` in the same
-cycle.
+cycle. The fabric may withdraw a beat before it is accepted.
 
 A cell whose CRC-32 (section 5) differs from ``frx_crc`` is discarded and
 counted in ``EGR_ERRORS``. Otherwise the port bitmap of group
@@ -243,9 +246,11 @@ ahb_hresp          out   1      0 OKAY, 1 ERROR
 
 A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are
 high. IDLE and BUSY transfers get a zero-wait OKAY. Every other transfer is
-passed to the core domain and takes wait states, typically 8 to 14 ``hclk``
-cycles. An ERROR is the usual two-cycle response. ``ahb_hrdata`` carries the
-read data in the cycle that completes an OKAY read, and is 0 in every other
+passed to the core domain and takes 4 to 12 wait states, and at most 8 unless
+it addresses slice 0 or 1 while the isolation sequencer is using the
+configuration bus. A port table access also waits while egress receives first
+beats in consecutive cycles. An ERROR is the usual two-cycle response.
+``ahb_hrdata`` carries the read data in the cycle that completes an OKAY read, and is 0 in every other
 cycle.
 
 A transfer ends with ERROR and has no effect when any of these hold:
@@ -280,11 +285,11 @@ adm_buffer_ok      out   1      a free buffer is assured for a new cell
 adm_card_ok        out   8      room is assured in each card's queue
 cr_valid           in    1      credit return
 cr_card            in    3      local card of the return
-cfg_valid          in    1      configuration access
+cfg_valid          in    1      configuration access, in any cycle
 cfg_write          in    1      write
 cfg_addr           in    6      word address (section 8.3)
 cfg_wdata          in    32     write data
-cfg_rvalid         out   1      read data, two cycles after a read's cfg_valid
+cfg_rvalid         out   1      read data, two cycles after a read's cfg_valid; none for a read that meets the slice's reset
 cfg_rdata          out   32     read data
 ftx_*              out          fabric transmit, as ``ftxK_*`` in section 3.5
 scan_en            in    1      scan shift enable
@@ -346,13 +351,13 @@ testbench checks that none occurs.
 
 The 16-bit header of a copy carries the destination card and the group.
 
-========== ======== ==========================================
+========== ======== ===============================================================================
 Bits       Field    Value
-========== ======== ==========================================
+========== ======== ===============================================================================
 15:11      card     destination card, 0 to 31
 10:1       group    multicast group of the cell
-0          reserved 0 on transmit, ignored on receive
-========== ======== ==========================================
+0          reserved 0 on transmit; ignored on receive, except that the CRC-32 covers it as received
+========== ======== ===============================================================================
 
 The CRC-32 uses the IEEE 802.3 polynomial 0x04C11DB7 over a message of 1,040
 bits, taken most significant bit first: ``header[15]`` to ``header[0]``, then
@@ -392,7 +397,8 @@ among the cards whose queue is not empty and whose credit count is above 0 and
 while ``SELECT_ENABLE`` is set, the next card in round-robin order after the
 last one served, pops its queue and takes one credit. The copy's reads follow
 in the next cycle of phase 1 (bank 0) and phase 0 (bank 1), and the copy
-leaves on ``ftx`` with the header of section 5.
+leaves on ``ftx`` with the header of section 5. After a reset the first card
+served is free.
 
 The first beat of the first copy of a cell leaves at most 16 cycles after the
 edge that accepts the cell's first beat, when beat 1 follows in the next
@@ -481,9 +487,10 @@ Exit, when ``ISOLATE`` is written 0 in the isolated state, runs these steps:
 
 Software must write ``ISOLATE`` = 0 only once ``VDD_SW`` is on and
 stable. A write of ``ISOLATE`` during a sequence is stored and acted on when the
-sequence ends. A core reset enters the isolated state at once, with the
-clamps closed and slices 2 and 3 in reset, so that the clamps never open onto
-an unpowered slice. Only a write of ``ISOLATE`` = 0 opens them.
+sequence ends. A core reset enters the isolated state from the second cycle of
+its internal reset, with the clamps closed and slices 2 and 3 in reset, so
+that the clamps never open onto an unpowered slice. Only a write of
+``ISOLATE`` = 0 opens them.
 
 7.2 Traffic during isolation
 ----------------------------
@@ -560,6 +567,8 @@ Offset   Name             Access Reset    Description
 0x40+4c  CREDIT_COUNT[c]  RO     0        bits 8:0, signed count, sign-extended
 ======== ================ ====== ======== =====================================
 
+Offsets not in the table are not in the register map.
+
 9. Requests that meet
 =====================
 
@@ -578,7 +587,8 @@ isolation entry and a waiting     the cell loses cards 16 to 31, and goes
 cell for cards 16 to 31           or is discarded (section 6.1)
 isolation and a copy on ftx2/3    the copy completes before the clamps close
 ISOLATE written during a sequence stored, acted on after the sequence
-core reset and AHB transfer       ERROR, write effect free (section 2.3)
+core reset and AHB transfer       ERROR, or normal if answered before the
+                                  reset (section 2.3)
 AHB reset and AHB transfer        abandoned, write effect free (section 2.4)
 core reset and a copy or cell     cut short, receiver discards (2.3)
 access in the first cycle after   served normally (AHB reset) or either
