@@ -982,13 +982,15 @@ module mcr_tb;
     repeat (6) @(posedge hclk);
   endtask
 
-  // Everything in flight may be lost from the pin's fall to the reset's end
-  task automatic core_reset(int low_cycles);
+  // Everything in flight may be lost from the pin's fall to the reset's end.
+  // With keep_offering set, the drivers hold their beats on the ports through
+  // the reset and start again with a whole cell once it ends.
+  task automatic core_reset(int low_cycles, bit keep_offering = 0);
     @(posedge clk);
     rst_n <= 0;
     core_reset_window = 1;
-    pp_flush  = 1;
-    frx_flush = 1;
+    pp_flush  = !keep_offering;
+    frx_flush = !keep_offering;
     copies.make_optional(0, CARDS - 1);
     egress.make_optional();
     mask_state = 1;
@@ -996,6 +998,10 @@ module mcr_tb;
     repeat (low_cycles) @(posedge clk);
     rst_n <= 1;
     while (!core_reset_ending) @(posedge clk);
+    if (keep_offering) begin
+      pp_flush  = 1;
+      frx_flush = 1;
+    end
     core_reset_window = 0;
     void'(copies.flush_optional(0, CARDS - 1));
     void'(egress.flush_optional());
@@ -1152,20 +1158,29 @@ module mcr_tb;
     join_none
     power_on();
     case (test_name)
-      "workload":       test_workload();
-      "latency":        test_latency();
-      "multicast":      test_multicast();
-      "backpressure":   test_backpressure();
-      "buffer_release": test_buffer_release();
-      "buffer_reuse":   test_buffer_reuse();
-      "config":         test_config();
-      "core_reset":     test_core_reset();
-      "ahb_reset":      test_ahb_reset();
-      "isolation":      test_isolation();
-      "errors":         test_errors();
-      "regmap":         test_regmap();
-      "short_reset":    test_short_reset();
-      default:          fail($sformatf("unknown test %s", test_name));
+      "workload":          test_workload();
+      "latency":           test_latency();
+      "multicast":         test_multicast();
+      "backpressure":      test_backpressure();
+      "buffer_release":    test_buffer_release();
+      "buffer_reuse":      test_buffer_reuse();
+      "config":            test_config();
+      // Core reset run, with the reset boundary tests
+      "core_reset": begin
+        test_core_reset();
+        test_reset_ready();
+        test_reset_ahb_read();
+        test_reset_credit_lane();
+      end
+      "ahb_reset":         test_ahb_reset();
+      "isolation":         test_isolation();
+      "errors":            test_errors();
+      "regmap":            test_regmap();
+      "short_reset":       test_short_reset();
+      "reset_ready":       test_reset_ready();
+      "reset_ahb_read":    test_reset_ahb_read();
+      "reset_credit_lane": test_reset_credit_lane();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     ahb_sync();
     $display("cycles %0d, cells %0d, tm cells %0d, copies %0d %0d %0d %0d, longest AHB wait %0d",

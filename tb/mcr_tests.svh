@@ -774,6 +774,224 @@
   endtask
 
   // ==========================================================================
+  // Port readies in every cycle of a core reset
+  // ==========================================================================
+
+  localparam int READY_RESET_CYCLES = 20;
+
+  task automatic test_reset_ready();
+    bit [1:0] ready_before;
+    int       reset_cycles;
+
+    watchdog_cycles = int'(cycle) + 8000;
+    exit_isolation();
+    for (int c = 0; c < CARDS; c++) ahb.set_limit(c, 32);
+    traffic_groups.delete();
+    for (int g = 0; g < 8; g++) begin
+      bit [31:0] cards;
+      cards = 0;
+      for (int k = 0; k < SLICES; k++) cards[k * 8 + (g + k * 3) % 8] = 1;
+      ahb.set_group(64 + g, cards);
+      traffic_groups.push_back(64 + g);
+    end
+    frx_groups.delete();
+    for (int g = 0; g < 4; g++) begin
+      ahb.set_port(500 + g, random_ports());
+      frx_groups.push_back(500 + g);
+    end
+    ahb_sync();
+
+    // Both ports at full rate
+    return_delay_low  = 6;
+    return_delay_high = 40;
+    tm_ready_percent  = 100;
+    pp_gap_low   = 0;
+    pp_gap_high  = 0;
+    frx_gap_low  = 0;
+    frx_gap_high = 0;
+    start_traffic(1000000, 1000000);
+    wait_cycles(300);
+    while (!(pp_tvalid && pp_tready && frx_valid && frx_ready)) @(posedge clk);
+
+    // Beats stay offered through the reset. The ports are sampled in the
+    // middle of each cycle, and the testbench copy of the pin synchronizer
+    // marks the cycles of the internal reset.
+    ready_before = 0;
+    reset_cycles = 0;
+    fork
+      core_reset(READY_RESET_CYCLES, 1);
+      begin
+        do begin
+          @(negedge clk);
+          if (!core_in_reset) ready_before = {pp_tready, frx_ready};
+        end while (!core_in_reset);
+        if (ready_before != 2'b11)
+          fail($sformatf("pp_tready %0b and frx_ready %0b in the cycle before the core reset",
+                         ready_before[1], ready_before[0]));
+        while (core_in_reset) begin
+          reset_cycles++;
+          if (!pp_tvalid || !frx_valid) fail($sformatf("no beat offered in cycle %0d of the core reset", reset_cycles));
+          if (pp_tready || frx_ready)
+            fail($sformatf("pp_tready %0b and frx_ready %0b in cycle %0d of the core reset",
+                           pp_tready, frx_ready, reset_cycles));
+          @(negedge clk);
+        end
+      end
+    join
+    if (reset_cycles != READY_RESET_CYCLES)
+      fail($sformatf("core reset of %0d cycles, expected %0d", reset_cycles, READY_RESET_CYCLES));
+    start_traffic(0, 0);
+
+    // AHB transfers end with ERROR until the core reset has crossed to hclk
+    repeat (6) @(posedge hclk);
+  endtask
+
+  // ==========================================================================
+  // AHB read answered around a core reset
+  // ==========================================================================
+
+  localparam int        READ_GROUP        = 375;
+  localparam bit [31:0] READ_ENTRY        = 32'hF59F_45BD;
+  localparam int        READ_OFFSETS      = 21;
+  localparam int        READ_DELAYS       = 26;
+  localparam int        READ_PHASES       = 4;
+  localparam int        READ_RESET_CYCLES = 20;
+
+  // The offset is the number of clk cycles from the first clk edge after the
+  // read's address phase to the fall of rst_n, taken from the edge at which the
+  // testbench copy of the pin synchronizer first samples the pin low. The read
+  // is posted between two hclk edges, so its address phase is sampled at the
+  // second hclk edge after that, which never meets a clk edge here. The hclk
+  // phase against clk drifts by 0.012 of a clk cycle per hclk cycle, and each
+  // delay is tried with the sampling edge in every quarter of a clk cycle.
+  task automatic test_reset_ahb_read();
+    bit [15:0] address;
+    int        id;
+    int        offset;
+    real       sampled;
+    real       phase;
+    longint    first_edge;
+    longint    low_edge;
+    int        okay_reads;
+    int        error_reads;
+    int        tried[READ_OFFSETS];
+
+    watchdog_cycles = int'(cycle) + 60000;
+    address = ADDR_GROUP_TABLE + 16'(READ_GROUP * 4);
+    ahb.set_group(READ_GROUP, READ_ENTRY);
+    ahb.check(address, READ_ENTRY, 1);
+    ahb_sync();
+    okay_reads  = 0;
+    error_reads = 0;
+    foreach (tried[k]) tried[k] = 0;
+
+    for (int delay = 0; delay < READ_DELAYS; delay++) begin
+      for (int quarter = 0; quarter < READ_PHASES; quarter++) begin
+        // Sampling edge in the chosen quarter of a clk cycle
+        do begin
+          @(negedge hclk);
+          sampled = $realtime + 1.5 * hclk_period_ns;
+          phase   = (sampled - period_ns / 2.0) / period_ns;
+          phase   = phase - $floor(phase);
+        end while (int'($floor(phase * READ_PHASES)) != quarter);
+        id = ahb.post(address, 0, 0, 3'd2, EXPECT_EITHER);
+
+        // Last clk edge before the sampling edge
+        while ($realtime + period_ns < sampled) @(posedge clk);
+        if (!(ahb_address_active && ahb_address_request.id == id))
+          fail("read not on the bus one hclk cycle before its sampling edge");
+        @(negedge clk);
+        first_edge = cycle + 1;
+        repeat (delay) @(posedge clk);
+
+        fork
+          core_reset(READ_RESET_CYCLES);
+          begin
+            do @(negedge clk); while (core_sync1);
+            low_edge = cycle;
+          end
+        join
+        ahb_wait(id);
+
+        offset = int'(low_edge - first_edge) - 1;
+        if (offset >= 0 && offset < READ_OFFSETS) tried[offset]++;
+        if (ahb_result_error[id]) error_reads++;
+        else if (ahb_result_data[id] == READ_ENTRY) okay_reads++;
+        else
+          fail($sformatf("read of %h with rst_n falling %0d cycles after its address phase (phase %0.2f): OKAY with %h, expected %h or ERROR",
+                         address, offset, phase, ahb_result_data[id], READ_ENTRY));
+
+        // AHB side out of the core reset
+        repeat (4) @(posedge hclk);
+      end
+    end
+
+    // Every offset tried, both outcomes seen, and the entry kept
+    $display("reads around a core reset: %0d OKAY with the entry, %0d ERROR", okay_reads, error_reads);
+    foreach (tried[k])
+      if (tried[k] < READ_PHASES) fail($sformatf("rst_n offset %0d tried %0d times", k, tried[k]));
+    if (okay_reads == 0 || error_reads == 0) fail("read sweep did not reach both outcomes");
+    ahb.check(address, READ_ENTRY, 1);
+  endtask
+
+  // ==========================================================================
+  // Credit returns in the first cycle after a core reset
+  // ==========================================================================
+
+  localparam int LANE_RESET_CYCLES = 20;
+
+  task automatic test_reset_credit_lane();
+    int        cards[SLICES];
+    bit [31:0] value;
+
+    watchdog_cycles = int'(cycle) + 8000;
+    cards = '{5, 10, 23, 28};
+    exit_isolation();
+    for (int c = 0; c < CARDS; c++) ahb.set_limit(c, 4);
+    ahb_sync();
+    wait_cycles(40);
+    if (returns_waiting(0, CARDS - 1) != 0) fail("credit returns waiting before the core reset");
+
+    // One return on every lane in the first cycle after the reset. The
+    // returns are queued in the middle of the last cycle of the reset, as the
+    // testbench copy of the pin synchronizer gives it, so the lane driver
+    // presents them from the edge that ends the reset.
+    fork
+      core_reset(LANE_RESET_CYCLES);
+      begin
+        do @(negedge clk); while (!core_reset_ending);
+        for (int k = 0; k < SLICES; k++) begin
+          credit_return_t credit;
+          credit.card  = cards[k];
+          credit.extra = 1;
+          credit.due   = cycle;
+          lane_queue[k].push_back(credit);
+        end
+        if (fcr_valid != 0) fail($sformatf("fcr_valid %b in the last cycle of the core reset", fcr_valid));
+        @(negedge clk);
+        if (core_in_reset || fcr_valid != 4'b1111)
+          fail($sformatf("fcr_valid %b in the first cycle after the core reset", fcr_valid));
+        @(negedge clk);
+        if (fcr_valid != 0) fail($sformatf("fcr_valid %b in the second cycle after the core reset", fcr_valid));
+      end
+    join
+
+    // Every return dropped at a limit of 0 and counted
+    wait_cycles(40);
+    for (int k = 0; k < 2; k++) begin
+      ahb_read(slice_address(k, OFFSET_RETURN_DROPS), value);
+      if (value != 1)
+        fail($sformatf("RETURN_DROPS of slice %0d is %0d after a return on lane %0d in the first cycle after the core reset, expected 1",
+                       k, value, k));
+      ahb.check(count_address(cards[k]), 0, 1);
+    end
+    ahb_read(ADDR_CREDIT_DROPS, value);
+    if (value != 2)
+      fail($sformatf("CREDIT_DROPS is %0d after returns on lanes 2 and 3 in the first cycle after the core reset, expected 2",
+                     value));
+  endtask
+
+  // ==========================================================================
   // Isolation entry and exit in mid-traffic
   // ==========================================================================
 
