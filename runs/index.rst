@@ -70,6 +70,8 @@ R44 3e827d0 slice sign-off     -77.8    -1,244   -4   0        0      4,958
 R44 3e827d0 top   sign-off     -96.8    -150     -2   0        0      9,128
 R45 0c7e7bd slice sign-off     -64.2    -756     -6   0        0      4,959
 R45 2f00384 top   sign-off     -22.6    -38      +1   0        0      9,304
+R46 1c95aa3 slice sign-off     -77.8    -1,244   -4   0        0      4,958
+R46 1c95aa3 top   sign-off     -0.2     -0.2     -2   0        0      9,424
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
 Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35, R37, R38, R39 and R40, whose
@@ -126,3 +128,4 @@ that of its own cells in the south and clamp strips.
 * R43, the slice's ECO on shared procedures, the clock gates upsized, both levels rebuilt on a new machine with two top ECO rounds, sign-off and the own checks: ``r43_slice_eco_top_round2.rst``
 * R44, the top's leaves trimmed to the target, ``make signoff`` from a clean checkout (release 1.0, runs AD and AE), and a slice trial with the release index pre-decoded: ``r44_leaf_trim_release_run.rst``
 * R45, the top's port registers placed at their pins (run AF through the whole ``make signoff``), the slice's broadcast registers moved in its ECO stage, and the top again on that slice (run AH): ``r45_input_paths_broadcast.rst``
+* R46, faults at the edges of a core reset mended and tested, and both levels made from synthesis on a new machine (run AI): ``r46_reset_boundaries.rst``

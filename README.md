@@ -2,16 +2,16 @@
 
 Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip. It takes 128-byte cells from the packet processor, stores each cell once in every slice that serves one of its destination cards, and sends one copy to each card over that slice's fabric transmit port, as credits allow. In the other direction it checks cells from the fabric, looks up their port bitmap and hands them to the traffic manager. It is built in ASAP7 at a 1.0 GHz core clock as a top level, `mcr_top`, and one slice partition, `mcr_slice`, placed four times (slices 2 and 3 on the switched supply `VDD_SW`), with 44 SRAM macros.
 
-![Routed top (R45, run AF): the four slices in a row (cyan) over the south strip, its SRAMs (navy), cells and clock wires (orange)](runs/img/r45_top_map_af.png)
+![Routed top (R46, run AI): the four slices in a row (cyan) over the south strip, its SRAMs (navy), cells and clock wires (orange)](runs/img/r46_top_map_ai.png)
 
-**Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. The latest top is run AF of R45 (commit 2f00384, the top made again from placement on AD's slice, with the whole `make -k -j 4 signoff` after it, every own check included): its sign-off is SIGNOFF OPEN with 24 checks passed, every failing check covered by a pending row. The slice's sign-off is SIGNOFF OPEN (25 passed). Open, each with its best figure and cause in `signoff/pending`:
+**Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. The latest layout is run AI of R46: `make -k -j 4 signoff` at commit 1c95aa3, which mends three faults at the edges of a core reset in the top's RTL, from an empty build folder on a new machine, both levels from synthesis and every own check included. Its top sign-off is SIGNOFF OPEN with 24 checks passed, every failing check covered by a pending row (mutants, slack, clocks, electrical, levels). Its slice repeats AD exactly, and its sign-off is SIGNOFF OPEN (25 passed). The RTL change was laid out by this new run, not by an ECO, so no ECO script or patch is kept for it. Open, each with its best figure and cause in `signoff/pending`:
 
-- slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43 run AB, repeated by R44 run AD and inside AF's make); moving its broadcast registers up their clock branch in the ECO (R45, run AG and t17) reached -64.2 ps but failed the clock check, and was taken out;
-- top setup -22.6 ps on 2 endpoints (`frx_valid` into the egress occupancy count), hold met (R45, run AF); with that count fenced between its pins (5efb87d), run AH on a trial slice met setup (+10.6 ps) and hold (+1.8 ps) in every mode, its sign-off stopped unfinished (R45); AE had -96.8 ps, output -31.3 ps and hold -2.3 ps (R44);
-- top port registers up to 61.3 ps from their mean at SS and 50.7 ps at TT against 50 ps (R45, run AF; 94.7 ps in AE);
+- slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43 run AB, repeated by R44 run AD and by R46 run AI); moving its broadcast registers up their clock branch in the ECO (R45, run AG and t17) reached -64.2 ps but failed the clock check, and was taken out;
+- top setup -0.2 ps on 1 endpoint (the core reset into a configuration register) and hold -2.1 ps at FF on 1 (into a table SRAM's chip enable) (R46, run AI); AF had -22.6 ps on `frx_valid` into the occupancy count, since fenced (R45), and AE -96.8 ps (R44);
+- top port registers up to 135.0 ps from their mean at SS, 112.6 ps at TT and 101.8 ps at FF against 50 ps, the worst being credit lane 0's new register (R46, run AI; 61.3 ps in AF, 94.7 ps in AE);
 - flat insertion 701.2 ps and skew 165.1 ps against 600 ps and 100 ps, and flat setup -77.4 ps inside the slices (R45, runs AF and AD);
 - slice IR drop 1.04% (VSS) and 0.88% (VDD) against its 0.4% share (R43, R44);
-- slew: 70 pins over the limit at SS in the slice, 1 in the top (R44, R45);
+- slew: 70 pins over the limit at SS in the slice, 1 in the top (R44, R46);
 - slice utilization 56.7% against 54% within 2 points (R43, R44);
 - top draw mutants: 13 of 20 in control logic against 14, the survivors argued unreachable (R36, R44, R45).
 
@@ -24,7 +24,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz | WNS -77.8 ps on 43 of 10,552 endpoints, routed clean, after its ECO stage (runs AB and AD, the same figures) | R43, R44, 3e827d0 |
-| Core clock, top | 1.0 GHz | WNS -22.6 ps on 2 of 22,700 endpoints (`frx_valid` into the occupancy count), outputs met, after two ECO rounds (run AF); flat: -77.4 ps, all inside the slices, every boundary class met at SS | R45, 2f00384 |
+| Core clock, top | 1.0 GHz | WNS -0.2 ps on 1 of 22,707 endpoints (the core reset into `u_cfg_west.cfg_wdata[10]`), after two ECO rounds (run AI); flat: FLATFIG | R46, 1c95aa3 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
 | First beat in to first copy out | 16 cycles at most | 13 | bench `latency`, c3e2e79 |
@@ -32,13 +32,13 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 | Top cells (estimate) | about 18,000 | 32,229 synthesized | R05, 39a5cc1 |
 | Slice utilization | 54% at RTL freeze | 56.7% routed on the 54% outline (runs AB and AD) | R44, 3e827d0 |
 | SLVT share | 32% of cells at most | 11.9% (slice), 3.1% (top), 9.2% over the chip (runs AD and AE) | R44, 3e827d0 |
-| Static IR drop, top share | 2.0% | VDD_SW 1.83%, VDD 1.84%, VSS 1.75% (run AF) | R45, 2f00384 |
+| Static IR drop, top share | 2.0% | VDD_SW 1.83%, VDD 1.42%, VSS 1.63% (run AI) | R46, 1c95aa3 |
 | Static IR drop, slice share | 0.4% | VDD 0.88%, VSS 1.04% (runs AB and AD) | R44, 3e827d0 |
 | Insertion delay | 600 ps at most | 701.2 ps from the `clk` pin, flat, extracted; the slices' registers 536.1 to 651.0 ps (runs AF and AD) | R45, 2f00384 |
 | Clock skew | 100 ps at most | 165.1 ps, 223.9 ps with OCV, flat; 102.4 ps inside each slice (runs AF and AD) | R45, 2f00384 |
-| Hold at FF | met | slice -3.6 ps on 2 endpoints (runs AB and AD); top met, +0.6 ps (run AF) | R44, R45, 2f00384 |
+| Hold at FF | met | slice -3.6 ps on 2 endpoints (runs AB, AD and AI); top -2.1 ps on 1 endpoint (run AI) | R44, R46, 1c95aa3 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, R11, c3e2e79 |
-| Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (runs AE and AF) | R36, R44, R45 |
+| Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (runs AE, AF and AI) | R36, R44, R46 |
 | Mutants caught, slice draw | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | R08, c3e2e79 |
 
 ## Using the repository
