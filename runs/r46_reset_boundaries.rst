@@ -190,3 +190,11 @@ cause to work on.
 The make ran from 04:46 to about 10:05 on the new machine (the slice ECO
 stage and both of the top's ECO rounds took longer than in AF), and the
 checks that read the sign-off runs followed inside it.
+
+The whole make took 5 h 13 min 48 s, peak 30.7 GB (GNU time). Of the
+project's own checks, scan shift, the four-state runs, the UPF check, the
+clamp strip's drop and every bad-input case passed. Flat timing read -77.4
+ps at SS on 170 endpoints, all inside the slices, and -3.6 ps hold at FF, as
+in AF; every boundary class met setup at SS flat (broadcast +38.2 ps). Flat
+insertion read 767.7 ps and skew 254.0 ps (310.2 ps with OCV), both at lane
+0's new register (AF: 701.2 ps and 165.1 ps), and slice utilization 56.7%.

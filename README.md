@@ -9,7 +9,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 - slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43 run AB, repeated by R44 run AD and by R46 run AI); moving its broadcast registers up their clock branch in the ECO (R45, run AG and t17) reached -64.2 ps but failed the clock check, and was taken out;
 - top setup -0.2 ps on 1 endpoint (the core reset into a configuration register) and hold -2.1 ps at FF on 1 (into a table SRAM's chip enable) (R46, run AI); AF had -22.6 ps on `frx_valid` into the occupancy count, since fenced (R45), and AE -96.8 ps (R44);
 - top port registers up to 135.0 ps from their mean at SS, 112.6 ps at TT and 101.8 ps at FF against 50 ps, the worst being credit lane 0's new register (R46, run AI; 61.3 ps in AF, 94.7 ps in AE);
-- flat insertion 701.2 ps and skew 165.1 ps against 600 ps and 100 ps, and flat setup -77.4 ps inside the slices (R45, runs AF and AD);
+- flat insertion 767.7 ps and skew 254.0 ps against 600 ps and 100 ps, led by credit lane 0's new register, and flat setup -77.4 ps inside the slices (R46, run AI; 701.2 ps and 165.1 ps in AF);
 - slice IR drop 1.04% (VSS) and 0.88% (VDD) against its 0.4% share (R43, R44);
 - slew: 70 pins over the limit at SS in the slice, 1 in the top (R44, R46);
 - slice utilization 56.7% against 54% within 2 points (R43, R44);
@@ -24,7 +24,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, slice | 1.0 GHz | WNS -77.8 ps on 43 of 10,552 endpoints, routed clean, after its ECO stage (runs AB and AD, the same figures) | R43, R44, 3e827d0 |
-| Core clock, top | 1.0 GHz | WNS -0.2 ps on 1 of 22,707 endpoints (the core reset into `u_cfg_west.cfg_wdata[10]`), after two ECO rounds (run AI); flat: FLATFIG | R46, 1c95aa3 |
+| Core clock, top | 1.0 GHz | WNS -0.2 ps on 1 of 22,707 endpoints (the core reset into `u_cfg_west.cfg_wdata[10]`), after two ECO rounds (run AI); flat: -77.4 ps, all inside the slices, every boundary class met at SS | R46, 1c95aa3 |
 | Cell write rate, worst slice | 2.0 cycles per cell | 2.00 | bench `workload`, c3e2e79 |
 | Copy rate, worst slice | 2.0 cycles per copy | 2.00 | bench `workload`, c3e2e79 |
 | First beat in to first copy out | 16 cycles at most | 13 | bench `latency`, c3e2e79 |
@@ -34,8 +34,8 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 | SLVT share | 32% of cells at most | 11.9% (slice), 3.1% (top), 9.2% over the chip (runs AD and AE) | R44, 3e827d0 |
 | Static IR drop, top share | 2.0% | VDD_SW 1.83%, VDD 1.42%, VSS 1.63% (run AI) | R46, 1c95aa3 |
 | Static IR drop, slice share | 0.4% | VDD 0.88%, VSS 1.04% (runs AB and AD) | R44, 3e827d0 |
-| Insertion delay | 600 ps at most | 701.2 ps from the `clk` pin, flat, extracted; the slices' registers 536.1 to 651.0 ps (runs AF and AD) | R45, 2f00384 |
-| Clock skew | 100 ps at most | 165.1 ps, 223.9 ps with OCV, flat; 102.4 ps inside each slice (runs AF and AD) | R45, 2f00384 |
+| Insertion delay | 600 ps at most | 767.7 ps from the `clk` pin, flat, extracted, at credit lane 0's new register (run AI); 701.2 ps in AF | R46, 1c95aa3 |
+| Clock skew | 100 ps at most | 254.0 ps, 310.2 ps with OCV, flat (run AI); 165.1 ps in AF | R46, 1c95aa3 |
 | Hold at FF | met | slice -3.6 ps on 2 endpoints (runs AB, AD and AI); top -2.1 ps on 1 endpoint (run AI) | R44, R46, 1c95aa3 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, R11, c3e2e79 |
 | Mutants caught, top draw | 26 of 30, 14 of 20 | 26 of 30, 13 of 20 (runs AE, AF and AI) | R36, R44, R46 |
