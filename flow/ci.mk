@@ -6,9 +6,9 @@ CI_DIR   := build/ci
 CI_CORES ?= 4
 SIGNOFF  := signoff
 
-.PHONY: ci ci-bench-top ci-bench-slice ci-mutants ci-slice ci-slice-layout ci-top ci-early-slice ci-early-top ci-floorplan ci-floorplan-case ci-views-case
+.PHONY: ci ci-bench-top ci-bench-slice ci-mutants ci-slice ci-slice-layout ci-top ci-early-slice ci-early-top ci-floorplan ci-floorplan-case ci-views-case ci-top-cts ci-clock-leaves ci-clock-leaves-case
 
-ci: ci-bench-top ci-bench-slice ci-mutants ci-floorplan-case ci-views-case ci-slice ci-slice-layout ci-floorplan ci-early-slice ci-top ci-early-top
+ci: ci-bench-top ci-bench-slice ci-mutants ci-floorplan-case ci-views-case ci-clock-leaves-case ci-slice ci-slice-layout ci-floorplan ci-early-slice ci-top ci-early-top ci-clock-leaves
 	@echo "CI PASS"
 
 # ----------------------------------------------------------------------------
@@ -83,3 +83,29 @@ ci-views-case: ci-slice
 	@grep -q -E 'drivers have no parasitics after the extraction of build/mcr_slice/8_place.odb' $(CI_DIR)/views_case.log || \
 	  { echo "slice_lib.tcl failed on the unrouted slice for another reason"; tail -20 $(CI_DIR)/views_case.log; exit 1; }
 	@echo "slice_lib.tcl rejects the unrouted slice as expected: $$(grep -m1 'drivers have no parasitics' $(CI_DIR)/views_case.log)"
+
+# ----------------------------------------------------------------------------
+# Clock leaves of the top's port registers after its clock-tree stage
+# ----------------------------------------------------------------------------
+# The top is placed and its trees built on the slice's clock-tree views, as
+# its early run reads them, and the stage's database is held to the rule of
+# scripts/check_clock_leaves.tcl.
+ci-top-cts: ci-top
+	$(MAKE) --no-print-directory SLICE_VIEWS_FROM=cts top-cts
+
+ci-clock-leaves: ci-top-cts
+	@mkdir -p $(CI_DIR)
+	CLOCK_LEAVES_DB=build/mcr_top/8_cts.odb openroad -exit -no_init scripts/check_clock_leaves.tcl \
+	  2>&1 | tee $(CI_DIR)/clock_leaves.log
+
+# The rule must catch a known bad case: a leaf 50 um from the edge register
+# that it clocks.
+ci-clock-leaves-case:
+	@mkdir -p $(CI_DIR)
+	@if CLOCK_LEAVES_DB=tests/cases/clock_leaf_far.def CLOCK_LEAVES_LEAST=2 openroad -exit -no_init \
+	    scripts/check_clock_leaves.tcl > $(CI_DIR)/clock_leaves_case.log 2>&1; then \
+	  echo "check_clock_leaves.tcl passed tests/cases/clock_leaf_far.def"; exit 1; fi
+	@grep -q '^FAIL leaf_reach: 1 leaves beyond 20.0 um: clkbuf_leaf_0 ' $(CI_DIR)/clock_leaves_case.log || \
+	  { echo "check_clock_leaves.tcl failed tests/cases/clock_leaf_far.def for another reason"; \
+	    cat $(CI_DIR)/clock_leaves_case.log; exit 1; }
+	@echo "check_clock_leaves.tcl rejects tests/cases/clock_leaf_far.def as expected"

@@ -136,7 +136,7 @@ $(T)/7_place.odb: $(TOP_STAMPS)/7_place.sha256
 	$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py
 
 # ---- 8 to 10: clock trees and routing, both corners ----------------------------------
-TOP_LATE := $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/strips.tcl $(TOP_SDC) constraints/mcr_top_crossings.sdc $(VIEWS_LIBS)
+TOP_LATE := $(TOP_SCRIPTS)/corners.tcl $(TOP_SCRIPTS)/strips.tcl $(TOP_SCRIPTS)/clock_nets.tcl flow/eco_lib.tcl $(TOP_SDC) constraints/mcr_top_crossings.sdc $(VIEWS_LIBS)
 
 $(TOP_STAMPS)/8_cts.sha256: $(T)/7_place.odb FORCE
 	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/cts.tcl $(TOP_LATE))
@@ -169,13 +169,15 @@ $(T)/10_eco.odb: $(TOP_STAMPS)/10_eco.sha256
 # on its new routes (R42); the slice's second round took its hold from -15.8
 # to -1.6 ps the same way. This round repairs on the first round's closing
 # extraction and leaves alone the clock nets that the first round split.
-TOP_ECO2_DIR := $(T)/eco2
+# Its repair margins are 20 ps, see eco.tcl.
+TOP_ECO2_DIR    := $(T)/eco2
+TOP_ECO2_MARGIN := 20
 $(TOP_STAMPS)/10_eco2.sha256: $(T)/10_eco.odb FORCE
-	$(call content_stamp,$@,$< $(T)/10_eco_after.spef $(TOP_SCRIPTS)/eco.tcl flow/eco_lib.tcl $(TOP_LATE))
+	$(call content_stamp,$@,$< $(T)/10_eco_after.spef $(TOP_SCRIPTS)/eco.tcl flow/eco_lib.tcl $(TOP_LATE),$(TOP_ECO2_MARGIN))
 $(TOP_ECO2_DIR)/10_eco.odb: $(TOP_STAMPS)/10_eco2.sha256
 	@mkdir -p $(TOP_ECO2_DIR)
 	cp $(T)/10_eco_after.spef $(TOP_ECO2_DIR)/10_eco_before.spef
-	$(call run_logged,$(T)/logs/10_eco2.log,$(TOP_RUNTIMES),env ECO_SOURCE=$(T)/10_eco.odb ECO_DIR=$(TOP_ECO2_DIR) ECO_PREFIX=eco2_ ECO_LOG=$(T)/logs/10_eco2.log openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/eco.tcl)
+	$(call run_logged,$(T)/logs/10_eco2.log,$(TOP_RUNTIMES),env ECO_SOURCE=$(T)/10_eco.odb ECO_DIR=$(TOP_ECO2_DIR) ECO_PREFIX=eco2_ ECO_MARGIN=$(TOP_ECO2_MARGIN) ECO_LOG=$(T)/logs/10_eco2.log openroad -exit -no_init -threads $(TOP_ROUTE_THREADS) $(TOP_SCRIPTS)/eco.tcl)
 
 $(TOP_STAMPS)/10_fill.sha256: $(TOP_ECO2_DIR)/10_eco.odb FORCE
 	$(call content_stamp,$@,$< $(TOP_SCRIPTS)/fill.tcl)

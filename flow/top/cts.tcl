@@ -5,6 +5,8 @@
 set top_dir $::env(TOP_DIR)
 read_db $top_dir/7_place.odb
 source flow/top/corners.tcl
+source flow/eco_lib.tcl
+source flow/top/clock_nets.tcl
 read_top_sdc
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -480,6 +482,61 @@ foreach inst [$block getInsts] {
 }
 puts "north tree buffers placed in the clamp fences: $north_buffers"
 
+# ---- Leaves beside their registers ------------------------------------------------
+# Every leaf buffer that clocks a port register (clock_nets.tcl: nearly every
+# top register, since the strip's logic feeds the slices) moves to the
+# centre of its sinks when it stands over 10 um away. On run AI the credit
+# edge registers' leaf stood 50 um east of them at x = 55 um, and they were
+# clocked 140 ps after the port registers' mean at sign-off (R47). The clock
+# leaf check (scripts/check_clock_leaves.tcl) holds the stage's database to
+# 20 um.
+proc leaves_to_sinks {} {
+  set moved 0
+  foreach entry [register_leaf_buffers [port_registers]] {
+    lassign $entry leaf sinks
+    if {[$leaf getPlacementStatus] ni {PLACED}} continue
+    lassign [leaf_offset $leaf $sinks] distance x y
+    if {$distance <= 10.0} continue
+    set master [$leaf getMaster]
+    $leaf setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr moved
+  }
+  return $moved
+}
+set leaves_moved [leaves_to_sinks]
+puts "port register leaves moved to their sinks: $leaves_moved"
+
+# ---- Slow clock nets split at the tree ---------------------------------------------
+# The post-route ECO splits every clock net over 60 ps of slew at SS, and on
+# run AI it added 318 buffers on 83 nets, 5 of them on the path to the credit
+# edge leaf (+124 ps there against +35 ps on the port registers' mean from
+# this stage's estimate to sign-off, R47). Each split added a stage to some
+# leaves and not to others after the leaves had been trimmed. The nets that
+# the routes make slow read from 16 to 157 ps here, with a median of 63 ps,
+# so they are split here first, on this stage's estimates, at 45 ps: every
+# group of sinks gets a buffer of its own (none is left on the driver), so
+# that the sinks of a net keep one depth, and the trim below then balances
+# the leaves with these stages in place. They are made ahead of the
+# balancing chains below, which then count them. A net split here is left
+# alone by the ECO, which reads the split buffers' names.
+set ::eco_name_prefix cts_
+set cts_split_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  if {[trunk_net $net]} continue
+  lappend cts_split_nets $net
+}
+estimate_parasitics -placement
+set cts_split [eco_split_nets $cts_split_nets 45.0 30 -1 clock BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL]
+set cts_split_buffers $::eco_split_buffers
+set ::eco_name_prefix ""
+puts "clock nets split at the tree: [llength $cts_split], buffers added: $cts_split_buffers"
+foreach line $cts_split { puts "  $line" }
+# The split puts a lone sink's buffer half way from the driver; as a leaf it
+# goes to its sink too.
+set leaves_moved [expr {$leaves_moved + [leaves_to_sinks]}]
+
 global_connect
 estimate_parasitics -placement
 
@@ -659,6 +716,7 @@ set trim_repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set trim_delay    [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
 set trim_window 15.0
 set repeater_reach [ord::microns_to_dbu 60]
+set untrimmable {}
 set top_registers [dict create]
 foreach pin [top_register_pins] {
   dict set top_registers [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
@@ -740,70 +798,82 @@ proc trim_chain {name master feed leaf count x0 y0} {
 
 # Measured on legal positions: on run AC the gated leaves' registers read
 # about 50 ps earlier before the tree's buffers were legalized than after.
-detailed_placement -max_displacement {1000 250}
-estimate_parasitics -placement
 # Every leaf is measured before any is moved: a net whose loads change loses
 # its estimated wire until the next estimate, and the leaves still on it
 # then read 40 to 50 ps early (a first trial trimmed them from such readings).
-set measured {}
-foreach entry [register_leaves] {
-  lassign $entry leaf pins
-  lappend measured [list $leaf $pins [mean [clock_arrivals $pins]] [pin_arrival $leaf A] [branch_above $leaf]]
-}
+# A second pass measures the leaves left untrimmed once the first pass's
+# chains stand: the repeaters load the nets above, and on run AI the credit
+# edge leaf, inside the window when measured, came 82 ps late after the
+# first pass and was never trimmed (R47).
 set trims {}
+set trimmed [dict create]
 set index 0
-foreach entry $measured {
-  lassign $entry leaf pins mean_before input_arrival above
-  set error [expr {$mean_before - $target}]
-  if {abs($error) <= $trim_window} { continue }
-  if {$input_arrival eq ""} { continue }
-  lassign [centre [$leaf findITerm A]] leaf_x leaf_y
-  if {$error < 0} {
-    # Early: a chain at the leaf's own input
-    set master $trim_delay
-    set stage 15.0
-    set feed [[$leaf findITerm A] getNet]
-    set count [expr {max(1, round(-$error / $stage))}]
-    set x0 $leaf_x; set y0 $leaf_y
-    set minimum 0
-  } else {
-    # Late: the latest net above that leaves room for the repeaters
-    set master $trim_repeater
-    set stage 18.0
-    set wanted [expr {$input_arrival - $error}]
-    set chosen ""
-    foreach candidate [lrange $above 1 end] {
-      lassign $candidate net driver arrival x y
-      if {$arrival eq ""} { continue }
-      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-      set minimum [expr {max(1, int(ceil(double($distance) / $repeater_reach)))}]
-      if {$arrival + $stage * $minimum <= $wanted} { set chosen $candidate; break }
-    }
-    if {$chosen eq ""} { continue }
-    lassign $chosen feed driver arrival x0 y0
-    set count [expr {max($minimum, round(($wanted - $arrival) / $stage))}]
-  }
-  set name clkbuf_trim_$index
-  incr index
-  trim_chain $name $master $feed $leaf $count $x0 $y0
-  lappend trims [list $name $master $stage $leaf $pins $feed $count $minimum $x0 $y0 $mean_before]
-}
-# Sized again from the delay that the first chains gave, twice
-foreach round {second third} {
+foreach pass {first second} {
   detailed_placement -max_displacement {1000 250}
   estimate_parasitics -placement
-  set errors [lmap trim $trims {expr {[mean [clock_arrivals [lindex $trim 4]]] - $target}}]
-  set resized {}
-  foreach trim $trims error $errors {
-    lassign $trim name master stage leaf pins feed count minimum x0 y0 mean_before
-    set better [expr {max($minimum, $count - round($error / $stage))}]
-    if {abs($error) > 8.0 && $better != $count} {
-      trim_chain $name $master $feed $leaf $better $x0 $y0
-      set trim [lreplace $trim 6 6 $better]
-    }
-    lappend resized $trim
+  set measured {}
+  foreach entry [register_leaves] {
+    lassign $entry leaf pins
+    if {[dict exists $trimmed [$leaf getName]]} continue
+    lappend measured [list $leaf $pins [mean [clock_arrivals $pins]] [pin_arrival $leaf A] [branch_above $leaf]]
   }
-  set trims $resized
+  set pass_trims {}
+  foreach entry $measured {
+    lassign $entry leaf pins mean_before input_arrival above
+    set error [expr {$mean_before - $target}]
+    if {abs($error) <= $trim_window} { continue }
+    if {$input_arrival eq ""} { continue }
+    lassign [centre [$leaf findITerm A]] leaf_x leaf_y
+    if {$error < 0} {
+      # Early: a chain at the leaf's own input
+      set master $trim_delay
+      set stage 15.0
+      set feed [[$leaf findITerm A] getNet]
+      set count [expr {max(1, round(-$error / $stage))}]
+      set x0 $leaf_x; set y0 $leaf_y
+      set minimum 0
+    } else {
+      # Late: the latest net above that leaves room for the repeaters
+      set master $trim_repeater
+      set stage 18.0
+      set wanted [expr {$input_arrival - $error}]
+      set chosen ""
+      foreach candidate [lrange $above 1 end] {
+        lassign $candidate net driver arrival x y
+        if {$arrival eq ""} { continue }
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        set minimum [expr {max(1, int(ceil(double($distance) / $repeater_reach)))}]
+        if {$arrival + $stage * $minimum <= $wanted} { set chosen $candidate; break }
+      }
+      if {$chosen eq ""} { lappend untrimmable [$leaf getName]; continue }
+      lassign $chosen feed driver arrival x0 y0
+      set count [expr {max($minimum, round(($wanted - $arrival) / $stage))}]
+    }
+    set name clkbuf_trim_$index
+    incr index
+    trim_chain $name $master $feed $leaf $count $x0 $y0
+    dict set trimmed [$leaf getName] 1
+    lappend pass_trims [list $name $master $stage $leaf $pins $feed $count $minimum $x0 $y0 $mean_before]
+  }
+  # Sized again from the delay that the first chains gave, twice
+  foreach round {second third} {
+    detailed_placement -max_displacement {1000 250}
+    estimate_parasitics -placement
+    set errors [lmap trim $pass_trims {expr {[mean [clock_arrivals [lindex $trim 4]]] - $target}}]
+    set resized {}
+    foreach trim $pass_trims error $errors {
+      lassign $trim name master stage leaf pins feed count minimum x0 y0 mean_before
+      set better [expr {max($minimum, $count - round($error / $stage))}]
+      if {abs($error) > 8.0 && $better != $count} {
+        trim_chain $name $master $feed $leaf $better $x0 $y0
+        set trim [lreplace $trim 6 6 $better]
+      }
+      lappend resized $trim
+    }
+    set pass_trims $resized
+  }
+  puts "trim pass $pass: [llength $pass_trims] leaves moved"
+  set trims [concat $trims $pass_trims]
 }
 # A buffer that fed only moved leaves is left without a load, and goes
 set unloaded 0
@@ -828,6 +898,16 @@ estimate_parasitics -placement
 set report [open $top_dir/reports/8_cts_trim.txt w]
 puts $report "buffers left without a load and removed: $unloaded"
 puts $report [format "target %.1f ps, window %.1f ps, leaves moved %d" $target $trim_window [llength $trims]]
+puts $report "port register leaves moved to their sinks: $leaves_moved"
+puts $report "clock nets split at the tree: [llength $cts_split], buffers added: $cts_split_buffers"
+puts $report "late leaves with no net above to move to: [llength $untrimmable] [lrange $untrimmable 0 9]"
+set outside {}
+foreach entry [register_leaves] {
+  lassign $entry leaf pins
+  set error [expr {[mean [clock_arrivals $pins]] - $target}]
+  if {abs($error) > $trim_window} { lappend outside [format "%s %+.1f" [$leaf getName] $error] }
+}
+puts $report "leaves outside the window after trimming: [llength $outside] [lrange $outside 0 19]"
 foreach trim $trims {
   lassign $trim name master stage leaf pins feed count minimum x0 y0 mean_before
   puts $report [format "%-18s %-46s %3d registers %2d x %-20s from %-44s mean %.1f -> %.1f ps" \

@@ -23,6 +23,7 @@ read_top_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/eco_lib.tcl
+source flow/top/clock_nets.tcl
 set ::eco_name_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : ""}]
 source flow/top/strips.tcl
 set block [ord::get_db_block]
@@ -54,17 +55,8 @@ report_check_types -max_slew -max_capacitance -violators > $reports/10_eco_drv_b
 # of at most 30 um, each away from the driver with a buffer of its own. The
 # trunk from the clock pin to the four slice pins and the north riser keep
 # their drawn, balanced stages: a net that reaches a port, a slice or one of
-# their buffers is left alone, as is a net that a first round split.
-proc trunk_net {net} {
-  if {[llength [$net getBTerms]] > 0} { return 1 }
-  if {[eco_split_before $net]} { return 1 }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} { return 1 }
-    if {[regexp {^clkbuf_(trunk|north)_} [$inst getName]]} { return 1 }
-  }
-  return 0
-}
+# their buffers is left alone, as is a net that the clock-tree stage or a
+# first round split (clock_nets.tcl).
 set split [eco_split_clock_nets $block 60.0 30 12 trunk_net]
 set split_buffers $::eco_split_buffers
 puts "clock nets split: [llength $split], buffers added: $split_buffers"
@@ -75,6 +67,10 @@ eco_summary $reports/10_eco.txt "clock nets split ($split_buffers buffers on [ll
 # Slew first, then setup, then hold where setup allows, as at global routing
 # (groute.tcl). A hold margin of 10 ps, since the slices' views come from one
 # corner each and flat timing reads hold inside a block 4 to 6 ps worse.
+# ECO_MARGIN (ps) sets both margins: the second round takes 20, since run
+# AI's second round repaired to +14.4 ps setup and +10.0 ps hold on its
+# estimates and read -0.2 ps and -2.1 ps on its own routes (R46).
+set margin [expr {[info exists ::env(ECO_MARGIN)] ? $::env(ECO_MARGIN) : 10}]
 repair_design
 eco_summary $reports/10_eco.txt "slew repaired"
 # repair_design judges the nets that it buffers by placement estimates. On a
@@ -89,8 +85,8 @@ puts "signal nets split for slew: [llength $slew_split], buffers added: $slew_bu
 foreach line $slew_split { puts "  $line" }
 eco_summary $reports/10_eco.txt "signal nets split for slew ($slew_buffers buffers on [llength $slew_split] nets)"
 report_check_types -max_slew -max_capacitance -violators > $reports/10_eco_drv_split.txt
-repair_timing -setup -setup_margin 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -setup -setup_margin $margin -skip_buffer_removal
+repair_timing -hold -hold_margin $margin -max_buffer_percent 40
 eco_summary $reports/10_eco.txt "repaired, before legalisation"
 
 # ---- Legalisation ------------------------------------------------------------
