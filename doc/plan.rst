@@ -443,6 +443,23 @@ leaf gets a chain of BUFx2 at its input, whose small input leaves the shared
 net above unchanged. On AC's placement this brought the registers to 544 to
 658 ps with 59 more than 50 ps from the mean (R44).
 
+Leaves at their sinks, and slow nets split at the tree. The routes make
+some clock nets slower than the tree stage's estimate, and the post-route
+ECO splits every clock net over 60 ps of slew at SS, which adds a stage to
+some leaves after they were trimmed. On run AI it split 83 nets, five of
+them on the way to the credit edge registers, whose leaf also stood 50 um
+from them; they came 135 ps after the port registers' mean at sign-off
+(R47). The tree stage therefore moves every leaf that clocks a port
+register (a register that captures from an input port or a slice output,
+or launches into an output port or a slice input: nearly all of the top's
+registers) to the centre of its sinks, splits every clock net over 45 ps on
+its estimates with a buffer for every group of sinks ahead of the balancing
+chains, and trims the leaves in two passes, the second over the leaves that
+the first left untrimmed, measured once its repeaters stand. A net split
+at the tree is left alone by the ECO. The clock leaf check
+(``scripts/check_clock_leaves.tcl``, run in CI on the tree stage's database)
+holds every such leaf within 20 um of its sinks' centre.
+
 Taken together, a slice register sees 272 + 301.5 = 574 ps on average and
 up to 272 + 353 = 625 ps, over the 600 ps limit before OCV, and the slice's
 own spread of about 100 ps alone uses the skew limit. The budget of the
