@@ -169,12 +169,11 @@ $(T)/10_eco.odb: $(TOP_STAMPS)/10_eco.sha256
 # on its new routes (R42); the slice's second round took its hold from -15.8
 # to -1.6 ps the same way. This round repairs on the first round's closing
 # extraction and leaves alone the clock nets that the first round split.
-# Its repair margins are 20 ps, and it moves the clock leaves on the first
-# round's extraction (eco.tcl, eco_clock.tcl).
+# Its repair margins are 20 ps, see eco.tcl.
 TOP_ECO2_DIR    := $(T)/eco2
 TOP_ECO2_MARGIN := 20
 $(TOP_STAMPS)/10_eco2.sha256: $(T)/10_eco.odb FORCE
-	$(call content_stamp,$@,$< $(T)/10_eco_after.spef $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/eco_clock.tcl flow/eco_lib.tcl $(TOP_LATE),$(TOP_ECO2_MARGIN))
+	$(call content_stamp,$@,$< $(T)/10_eco_after.spef $(TOP_SCRIPTS)/eco.tcl flow/eco_lib.tcl $(TOP_LATE),$(TOP_ECO2_MARGIN))
 $(TOP_ECO2_DIR)/10_eco.odb: $(TOP_STAMPS)/10_eco2.sha256
 	@mkdir -p $(TOP_ECO2_DIR)
 	cp $(T)/10_eco_after.spef $(TOP_ECO2_DIR)/10_eco_before.spef

@@ -63,20 +63,6 @@ puts "clock nets split: [llength $split], buffers added: $split_buffers"
 foreach line $split { puts "  $line" }
 eco_summary $reports/10_eco.txt "clock nets split ($split_buffers buffers on [llength $split] nets)"
 
-# ---- Clock leaves on the routes' parasitics (second round) ------------------------
-# The second round reads the first round's extraction, whose clock wires
-# are final but for the nets that the rounds edit, and moves each leaf more
-# than 25 ps from the port registers' mean (eco_clock.tcl).
-if {[info exists ::env(ECO_SOURCE)]} {
-  source flow/top/eco_clock.tcl
-  set retrim [eco_retrim_leaves $block 25.0]
-  set report [open $reports/10_eco_clock.txt w]
-  foreach line $retrim { puts $report $line }
-  close $report
-  puts "clock leaves moved on the routes' parasitics: $::eco_clock_moved"
-  eco_summary $reports/10_eco.txt "clock leaves moved ($::eco_clock_moved)"
-}
-
 # ---- Repair ------------------------------------------------------------------
 # Slew first, then setup, then hold where setup allows, as at global routing
 # (groute.tcl). A hold margin of 10 ps, since the slices' views come from one
