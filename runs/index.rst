@@ -72,9 +72,10 @@ R45 0c7e7bd slice sign-off     -64.2    -756     -6   0        0      4,959
 R45 2f00384 top   sign-off     -22.6    -38      +1   0        0      9,304
 R46 1c95aa3 slice sign-off     -77.8    -1,244   -4   0        0      4,958
 R46 1c95aa3 top   sign-off     -0.2     -0.2     -2   0        0      9,424
+R47 9ce86ab top   sign-off     -51.9    -2,611   -60  244      0      \-
 === ======= ===== ============ ======== ======== ==== ======== ====== =====
 
-Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35, R37, R38, R39 and R40, whose
+Overflow is that of global placement, except for R09, R15, R18, R23, R24, R27, R33, R35, R37, R38, R39, R40 and R47, whose
 figures are the global router's (R15 counts tiles over capacity; R23 is
 after five rounds, when it was stopped). R14 is after setup
 repair only. The DRC column counts the detailed router's violations: R10
@@ -129,3 +130,4 @@ that of its own cells in the south and clamp strips.
 * R44, the top's leaves trimmed to the target, ``make signoff`` from a clean checkout (release 1.0, runs AD and AE), and a slice trial with the release index pre-decoded: ``r44_leaf_trim_release_run.rst``
 * R45, the top's port registers placed at their pins (run AF through the whole ``make signoff``), the slice's broadcast registers moved in its ECO stage, and the top again on that slice (run AH): ``r45_input_paths_broadcast.rst``
 * R46, faults at the edges of a core reset mended and tested, and both levels made from synthesis on a new machine (run AI): ``r46_reset_boundaries.rst``
+* R47, the top's clock leaves after the reset mends (run AJ, the tree stage's leaf rule and splits, and second-round leaf moves, taken out): ``r47_clock_leaves.rst``

@@ -14,8 +14,8 @@
 
 set db_file [expr {[info exists ::env(CLOCK_LEAVES_DB)] ? $::env(CLOCK_LEAVES_DB) : "build/mcr_top/8_cts.odb"}]
 set leaf_reach 20.0
-# Nearly all of the top's 9,989 registers are on port or slice-pin paths
-# (9,981 on run AI); far fewer means that the query found no paths. A test
+# Nearly all of the top's registers are on port or slice-pin paths (9,981
+# on run AI); far fewer means that the query found no paths. A test
 # case sets its own count (CLOCK_LEAVES_LEAST).
 set least_port_registers [expr {[info exists ::env(CLOCK_LEAVES_LEAST)] ? $::env(CLOCK_LEAVES_LEAST) : 5000}]
 

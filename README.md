@@ -4,12 +4,12 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 ![Routed top (R46, run AI): the four slices in a row (cyan) over the south strip, its SRAMs (navy), cells and clock wires (orange)](runs/img/r46_top_map_ai.png)
 
-**Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. The latest layout is run AI of R46: `make -k -j 4 signoff` at commit 1c95aa3, which mends three faults at the edges of a core reset in the top's RTL, from an empty build folder on a new machine, both levels from synthesis and every own check included. Its top sign-off is SIGNOFF OPEN with 24 checks passed, every failing check covered by a pending row (mutants, slack, clocks, electrical, levels). Its slice repeats AD exactly, and its sign-off is SIGNOFF OPEN (25 passed). The RTL change was laid out by this new run, not by an ECO, so no ECO script or patch is kept for it. Open, each with its best figure and cause in `signoff/pending`:
+**Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. The latest complete layout of a committed flow is run AI of R46: `make -k -j 4 signoff` at commit 1c95aa3, which mends three faults at the edges of a core reset in the top's RTL, from an empty build folder, both levels from synthesis and every own check included. Its top sign-off is SIGNOFF OPEN with 24 checks passed, every failing check covered by a pending row (mutants, slack, clocks, electrical, levels); its slice repeats AD exactly (SIGNOFF OPEN, 25 passed). Since a4e9f7e the top's clock-tree stage puts every port-register leaf at its sinks, splits slow clock nets ahead of its leaf trim and trims twice, and CI holds the stage to that rule (`scripts/check_clock_leaves.tcl`); that flow has not yet been run to sign-off. Run AJ of R47 ran it with a second ECO round that also moved 600 clock leaves on the routes' parasitics; that round broke setup, hold, slew and IR and was taken out (da9bd2b), and no ECO script or patch of it is kept. Open, each with its best figure and cause in `signoff/pending`:
 
 - slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43 run AB, repeated by R44 run AD and by R46 run AI); moving its broadcast registers up their clock branch in the ECO (R45, run AG and t17) reached -64.2 ps but failed the clock check, and was taken out;
 - top setup -0.2 ps on 1 endpoint (the core reset into a configuration register) and hold -2.1 ps at FF on 1 (into a table SRAM's chip enable) (R46, run AI); AF had -22.6 ps on `frx_valid` into the occupancy count, since fenced (R45), and AE -96.8 ps (R44);
-- top port registers up to 135.0 ps from their mean at SS, 112.6 ps at TT and 101.8 ps at FF against 50 ps, the worst being credit lane 0's new register (R46, run AI; 61.3 ps in AF, 94.7 ps in AE);
-- flat insertion 767.7 ps and skew 254.0 ps against 600 ps and 100 ps, led by credit lane 0's new register, and flat setup -77.4 ps inside the slices (R46, run AI; 701.2 ps and 165.1 ps in AF);
+- top port registers up to 135.0 ps from their mean at SS, 112.6 ps at TT and 101.8 ps at FF against 50 ps, the worst being the 16 credit edge registers on one late leaf (R46 and R47, run AI; 61.3 ps in AF, 94.7 ps in AE);
+- flat insertion 767.7 ps and skew 254.0 ps against 600 ps and 100 ps, led by the credit edge registers, and flat setup -77.4 ps inside the slices (R46, run AI; 701.2 ps and 165.1 ps in AF);
 - slice IR drop 1.04% (VSS) and 0.88% (VDD) against its 0.4% share (R43, R44);
 - slew: 70 pins over the limit at SS in the slice, 1 in the top (R44, R46);
 - slice utilization 56.7% against 54% within 2 points (R43, R44);
@@ -34,7 +34,7 @@ Timing is at SS (0.63 V, 100 C) with 5% derates; the SRAMs have a typical view o
 | SLVT share | 32% of cells at most | 11.9% (slice), 3.1% (top), 9.2% over the chip (runs AD and AE) | R44, 3e827d0 |
 | Static IR drop, top share | 2.0% | VDD_SW 1.83%, VDD 1.42%, VSS 1.63% (run AI) | R46, 1c95aa3 |
 | Static IR drop, slice share | 0.4% | VDD 0.88%, VSS 1.04% (runs AB and AD) | R44, 3e827d0 |
-| Insertion delay | 600 ps at most | 767.7 ps from the `clk` pin, flat, extracted, at credit lane 0's new register (run AI); 701.2 ps in AF | R46, 1c95aa3 |
+| Insertion delay | 600 ps at most | 767.7 ps from the `clk` pin, flat, extracted, at a credit edge register (run AI); 701.2 ps in AF | R46, 1c95aa3 |
 | Clock skew | 100 ps at most | 254.0 ps, 310.2 ps with OCV, flat (run AI); 165.1 ps in AF | R46, 1c95aa3 |
 | Hold at FF | met | slice -3.6 ps on 2 endpoints (runs AB, AD and AI); top -2.1 ps on 1 endpoint (run AI) | R44, R46, 1c95aa3 |
 | Line and branch coverage | 90% | 99.0% and 99.0% (top), slice passes | R08, R11, c3e2e79 |
@@ -47,7 +47,7 @@ The tools that the project needs are installed on the build machine, not in this
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls): the testbench at both levels with coverage and mutants, the slice through global placement, layout and early sign-off checks at both levels, and the floorplan rules |
+| `make ci` | the test command (what `.ci/run` calls): the testbench at both levels with coverage and mutants, the slice through global placement, layout and early sign-off checks at both levels, the floorplan rules, and the top through its clock-tree stage with the clock leaf rule |
 | `make slice`, `slice-cts`, `slice-groute`, `slice-route`, `slice-gds` | slice to global placement, clock tree, global and detailed routing, hand-off database and GDS |
 | `make top`, `top-cts`, `top-groute`, `top-route`, `top-gds` | slice views, then the top to placement and the early IR run, then clock trees, routing and GDS |
 | `make signoff` | every level from a clean checkout to GDS, the whole sign-off run of each level (all modes), the project's own checks and their bad-input cases, and the hand-off views; run it as `make -k -j 4 signoff` |
@@ -77,7 +77,7 @@ Sign-off is the machine's `signoff` command. The flat timing, insertion, utiliza
 | `constraints/` | SDC for each level and mode (`func`, `sw_off`, `shift`) |
 | `flow/` | synthesis settings and the OpenROAD stages of each level |
 | `signoff/` | sign-off configurations, the specification's limits, `pending` |
-| `scripts/` | the project's own checks (floorplan rules, bare-grid IR, flat timing, insertion and skew, utilization, scan shift, clamp-strip drop) and the layout picture |
+| `scripts/` | the project's own checks (floorplan rules, clock leaves, bare-grid IR, flat timing, insertion and skew, utilization, scan shift, clamp-strip drop) and the layout picture |
 | `upf/` | power intent of `mcr_top` and its check |
 | `doc/` | the plan, the interface specification, the review table, the integration datasheet and the verification beside sign-off |
 | `runs/` | the table of runs and a record of each run that decided something |
