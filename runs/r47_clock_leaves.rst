@@ -170,7 +170,16 @@ clock slew at TT (ps)                  54.1                53.5                8
 slew pins at SS                        1                   1                   50 (408.4 ps)
 IR drop VDD (%)                        1.84                1.42                2.96 (limit 2)
 DRC, LVS                               pass                pass                pass
+power (mW)                             228.5               229.8               239.4
+cell area (um2)                        9,304.4             9,424.1             10,899.5
 =====================================  ==================  ==================  ==================
+
+The verdict was SIGNOFF FAIL with 23 checks passed: ``ir`` failed, and
+mutants, slack, clocks, electrical and levels were open under their rows.
+Routing, DRC, LVS, crossings, equivalence and the bench passed. The run's
+figures went into ``runs/signoff.csv`` and were taken back out of the
+commit, since the file keeps those of run AI, the latest layout of a flow
+that stands.
 
 * The port registers' spread came down from AI's 135.0 ps to 63.5 ps at
   SS, with 47 registers over 50 ps against AI's 180 and AF's 215; the
@@ -186,6 +195,24 @@ DRC, LVS                               pass                pass                p
   and the clock slew and the drop peak (2.96% at
   ``clkbuf_1_1_0_u_egress.tm_clk``) sit on the egress nets that it loaded
   with re-fed chain heads. The leaf moves were taken out (da9bd2b).
+* Flat insertion and skew (``make clock-insertion`` on AJ's sign-off
+  parasitics, run into a folder of its own while the sign-off's last checks
+  ran): insertion 823.6 ps at ``u_egress.g_slot[1].beat1[129]`` and skew
+  314.6 ps (370.2 ps with OCV), worse than AI's 767.7 ps and 254.0 ps. The
+  latest sinks are egress registers behind the delay cells and re-fed chains
+  of the second round. ``hclk`` came at 677.6 ps (AI: 216.1 ps): the round
+  measured the AHB slave's registers, which the port-register query counts,
+  against the mean of ``clk`` and delayed their leaves. That was a fault of
+  the round, and it is gone with it; the tree stage's trim leaves the
+  ``hclk`` registers out, and its leaf move only puts a leaf at its sinks.
+
+The routed map of AJ (``img/r47_top_map_aj.png``, from ``final.def`` by
+``scripts/layout_map.py``) shows the clock wires (orange) packed into the
+south strip from x = 100 to 400 um, over the egress and its table SRAMs, in
+long horizontal runs: the chain heads that the second round fed from nets
+higher up the branches, whose drivers stand near the tree's middle.
+
+.. image:: img/r47_top_map_aj.png
 
 6. Open items
 =============
@@ -201,9 +228,8 @@ DRC, LVS                               pass                pass                p
 * Leaf moves after routing need the edited clock wires judged as the
   routes will make them: done in the first round, on the detailed route's
   extraction, the second round would repair on their routes.
-* The flat insertion and skew of AJ were measured after the session's
-  landing only if the clock-insertion run of section 1 finished; they are
-  not given here. Flat timing of AJ was not run.
+* Flat timing of AJ was not run; the other checks that read its sign-off
+  were left to the make, which was stopped before them.
 * The tree stage's trim leaves 451 leaves more than 15 ps from its target
   on its own estimates, and its estimate of long clock wires is low (246 ps
   routed against 189 ps on the credit edge chain).
