@@ -194,7 +194,7 @@ that stands.
   and access registers) capture on leaves that it delayed with BUFx2 cells,
   and the clock slew and the drop peak (2.96% at
   ``clkbuf_1_1_0_u_egress.tm_clk``) sit on the egress nets that it loaded
-  with re-fed chain heads. The leaf moves were taken out (da9bd2b).
+  with re-fed chain heads. The leaf moves were taken out (c9f9f08).
 * Flat insertion and skew (``make clock-insertion`` on AJ's sign-off
   parasitics, run into a folder of its own while the sign-off's last checks
   ran): insertion 823.6 ps at ``u_egress.g_slot[1].beat1[129]`` and skew

@@ -4,7 +4,7 @@ Bobwhite-MCR is the multicast cell replicator of a chassis fabric interface chip
 
 ![Routed top (R46, run AI): the four slices in a row (cyan) over the south strip, its SRAMs (navy), cells and clock wires (orange)](runs/img/r46_top_map_ai.png)
 
-**Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. The latest complete layout of a committed flow is run AI of R46: `make -k -j 4 signoff` at commit 1c95aa3, which mends three faults at the edges of a core reset in the top's RTL, from an empty build folder, both levels from synthesis and every own check included. Its top sign-off is SIGNOFF OPEN with 24 checks passed, every failing check covered by a pending row (mutants, slack, clocks, electrical, levels); its slice repeats AD exactly (SIGNOFF OPEN, 25 passed). Since a4e9f7e the top's clock-tree stage puts every port-register leaf at its sinks, splits slow clock nets ahead of its leaf trim and trims twice, and CI holds the stage to that rule (`scripts/check_clock_leaves.tcl`); that flow has not yet been run to sign-off. Run AJ of R47 ran it with a second ECO round that also moved 600 clock leaves on the routes' parasitics; that round broke setup, hold, slew and IR and was taken out (da9bd2b), and no ECO script or patch of it is kept. Open, each with its best figure and cause in `signoff/pending`:
+**Status: not signed off. Release 1.0 is commit 3e827d0**, whose `make -k -j 4 signoff` from a clean checkout is runs AD (slice) and AE (top) of R44, 3 h 36 min on this machine. The latest complete layout of a committed flow is run AI of R46: `make -k -j 4 signoff` at commit 1c95aa3, which mends three faults at the edges of a core reset in the top's RTL, from an empty build folder, both levels from synthesis and every own check included. Its top sign-off is SIGNOFF OPEN with 24 checks passed, every failing check covered by a pending row (mutants, slack, clocks, electrical, levels); its slice repeats AD exactly (SIGNOFF OPEN, 25 passed). Since a4e9f7e the top's clock-tree stage puts every port-register leaf at its sinks, splits slow clock nets ahead of its leaf trim and trims twice, and CI holds the stage to that rule (`scripts/check_clock_leaves.tcl`); that flow has not yet been run to sign-off. Run AJ of R47 ran it with a second ECO round that also moved 600 clock leaves on the routes' parasitics; that round broke setup, hold, slew and IR and was taken out (c9f9f08), and no ECO script or patch of it is kept. Open, each with its best figure and cause in `signoff/pending`:
 
 - slice setup -77.8 ps on 43 endpoints and hold -3.6 ps at FF on 2 (R43 run AB, repeated by R44 run AD and by R46 run AI); moving its broadcast registers up their clock branch in the ECO (R45, run AG and t17) reached -64.2 ps but failed the clock check, and was taken out;
 - top setup -0.2 ps on 1 endpoint (the core reset into a configuration register) and hold -2.1 ps at FF on 1 (into a table SRAM's chip enable) (R46, run AI); AF had -22.6 ps on `frx_valid` into the occupancy count, since fenced (R45), and AE -96.8 ps (R44);
